@@ -9,6 +9,9 @@ PNR_EXE := laypnr
 SIM_EXE := poppy
 EQUIV_EXE := eqcheck
 
+# The layout scripts take the router's own options from this file
+export FLOW_HOOKS := tools/layout_hooks.tcl
+
 # The unit tests take the four-state simulator's command from here
 export FOUR_STATE_SIM := $(SIM_EXE) sim -nospecify
 DESIGN_TOP := ephraim_tld
@@ -53,7 +56,11 @@ endef
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
+# Redo synthesis only when the content of its inputs changes
+$(SYNTH_DIR)/inputs.sum: FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json,SYNTH_PARAMETERS=$(SYNTH_PARAMETERS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 	$(call run_synth,$(SYNTH_DIR),0)
 
 # Cell count by unit, from a second build that keeps the units apart
