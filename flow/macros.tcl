@@ -4,6 +4,8 @@ set channel_width      8.0
 set channel_width_max  12.0
 set macro_row_margin   0.0
 set north_row_gap      10.0
+set column_gap         0.1
+set stack_gap          0.5
 set macro_halo_x       1.08
 set macro_halo_y       0.54
 set mouth_depth        3.0
@@ -146,14 +148,14 @@ proc column_width {names} {
 
 # Width of a row with its narrowest channels
 proc macro_row_width {row} {
-  global channel_width
+  global channel_width column_gap
   set site_width [microns [[find_site $::site_name] getWidth]]
   set width 0.0
   foreach item [macro_row_layout $row] {
     if {$item == "channel"} {
       set width [expr {$width + [snap_up $channel_width $site_width]}]
     } else {
-      set width [expr {$width + [snap_up [column_width [lindex $item 2]] $site_width]}]
+      set width [expr {$width + [snap_up [expr {[column_width [lindex $item 2]] + $column_gap}] $site_width]}]
     }
   }
   return $width
@@ -172,7 +174,7 @@ proc place_memory {name x y orientation} {
 # Place both rows, give each macro a halo, and note each channel mouth
 proc place_macro_rows {} {
   global channel_width channel_width_max macro_row_margin north_row_gap macro_grid_y
-  global macro_halo_x macro_halo_y mouth_depth
+  global macro_halo_x macro_halo_y mouth_depth column_gap stack_gap
   set ::channel_mouths {}
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -209,20 +211,23 @@ proc place_macro_rows {} {
         # Line up the pin edges of a column
         set left [expr {$orientation == "MY" ? $x + $width - $macro_width : $x}]
         set left [snap_down [expr {$left + 1e-6}] 0.001]
+        # Leave a gap between stacked macros, because pins lie on their short edges too
         if {$row == 0} {
           set bottom [snap_up [expr {$core_bottom + $stacked}] $macro_grid_y]
-          set stacked [expr {$bottom + $macro_height - $core_bottom}]
+          set stacked [expr {$bottom + $macro_height - $core_bottom + $stack_gap}]
         } else {
           set bottom [snap_down [expr {$core_top - $north_row_gap - $stacked - $macro_height}] $macro_grid_y]
-          set stacked [expr {$core_top - $north_row_gap - $bottom}]
+          set stacked [expr {$core_top - $north_row_gap - $bottom + $stack_gap}]
         }
         place_memory $name $left $bottom $orientation
         set inst [$block findInst $name]
         odb::dbBox_create $inst [expr {round($macro_halo_x * $dbu)}] [expr {round($macro_halo_y * $dbu)}] \
           [expr {round($macro_halo_x * $dbu)}] [expr {round($macro_halo_y * $dbu)}]
       }
-      set row_height [expr {max($row_height, $stacked)}]
-      set x [expr {$x + [snap_up $width $site_width]}]
+      set row_height [expr {max($row_height, $stacked - $stack_gap)}]
+
+      # Keep back-to-back macros apart by more than the metal spacing of their obstructions
+      set x [expr {$x + [snap_up [expr {$width + $column_gap}] $site_width]}]
     }
 
     # Note each channel mouth, where the channel's wires enter the band

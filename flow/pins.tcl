@@ -73,6 +73,16 @@ place_edge_pins [port_names lamp_*] north M5 [expr {$core_left + 2.0}] [expr {$d
 place_edge_pins [port_names reg_*] north M5 [expr {$die_middle_x + 2.0}] [expr {$core_right - 2.0}]
 
 # Bring the clock in at the southwest corner on a trunk layer, with the reset beside it
-place_edge_pins [list clk] south M7 [expr {$core_left + 4.0}] [expr {$core_left + 4.0}]
-place_edge_pins [list rst_n] south M5 [expr {$core_left + 6.0}] [expr {$core_left + 6.0}]
+# The clock pin sits at the mouth of the first channel of the south row, so the first trunk
+# buffer stands beside the pin and not above the corner bank.
+set south_edges {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && [microns [[$inst getBBox] yMin]] < $die_middle_y} {
+    lappend south_edges [list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]]
+  }
+}
+set south_edges [lsort -real -index 0 $south_edges]
+set clock_x [expr {([lindex $south_edges 0 1] + [lindex $south_edges 1 0]) / 2.0}]
+place_edge_pins [list clk] south M7 [expr {$clock_x - 1.0}] [expr {$clock_x - 1.0}]
+place_edge_pins [list rst_n] south M5 [expr {$clock_x + 1.0}] [expr {$clock_x + 1.0}]
 puts "pins: band from [format %.2f $band_bottom] to [format %.2f $band_top] um"

@@ -40,6 +40,18 @@ proc load_design {stage} {
   read_timing_views slow
 }
 
+# Load a stage with the slow and the fast corner, so that hold is repaired at both
+proc load_design_corners {stage} {
+  global results kit
+  read_db $results/$stage.odb
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [lsort [glob $kit/$corner/*]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 proc save_stage {stage} {
   global results
   write_db $results/$stage.odb
@@ -56,4 +68,11 @@ proc find_site {name} {
     }
   }
   error "site $name not found"
+}
+
+# Take the router's own additions from the file that the make include names
+set tree_options  {}
+set route_options {}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
 }

@@ -34,6 +34,18 @@ verdict() {
   [ "$status" -eq 0 ] && [ -n "$last" ] && [[ "$last" != *FAIL* ]] && [[ "$last" != *ERROR* ]]
 }
 
+# pass only when a check fails on its planted fault with the expected message
+fails() {
+  local message=$1
+  shift
+  local log=build/ci/fault_$(echo "$*" | tr -c 'A-Za-z0-9\n' '_').log
+  if "$@" > "$log" 2>&1; then
+    echo "ci: the check passed its planted fault, see $log"
+    return 1
+  fi
+  grep -F -- "$message" "$log" || { echo "ci: no '$message' in $log"; return 1; }
+}
+
 mkdir -p build/ci
 
 # unit testbenches
@@ -43,9 +55,13 @@ step unit-tests make unit-tests
 # open mutant check
 step unit-faults tests/unit/tracker/run.sh --mutants
 
-# sources, bench and mutants
+# sources, bench, coverage and mutants
 step function verdict build/ci/function.log \
-  signoff run signoff/ephraim_tld.toml --only lock,design,bench,mutants --out build/signoff/function
+  signoff run signoff/ephraim_tld.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# four-state run after reset, and its planted fault
+step four-state make four-state
+step four-state-fault fails "FOUR-STATE FAIL" make four-state-fault
 
 # synthesis, floorplan and placement at full size
 step synthesis make synth
@@ -55,8 +71,20 @@ step floorplan-targets make check-floorplan
 # constraints and taps on the placed design
 step early verdict build/ci/early.log make signoff-early
 
+# clock tree and routing at full size
+step clock-tree make cts
+step routing make route
+
+# router violations, unrouted nets and slack on the routed design, against the pending list
+step routed verdict build/ci/routed.log \
+  signoff run signoff/ephraim_tld.toml --only routing,slack --out build/signoff/routed
+
+# scan shift through every chain of the routed netlist, and a broken chain
+step scan-shift make scan-shift
+step scan-shift-fault fails "SCAN FAIL" make scan-shift-fault
+
 # the last netlist against the RTL
-step equivalence make equiv EQUIV_NETLIST=build/flow/placed.v
+step equivalence make equiv EQUIV_NETLIST=build/flow/final.v
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
