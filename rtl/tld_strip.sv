@@ -101,8 +101,12 @@ module tld_strip
     if (pixel_valid) begin
       column_sum <= column_next;
     end
-    if (column_done) begin
-      word_columns[12*pixel_x[5:2] +: 12] <= column_next;
+    // Write each slot through a constant select. A variable select here is written out by
+    // synthesis as a shift with a negative offset, which Verilator reads wrongly.
+    for (int slot = 0; slot < 16; slot++) begin
+      if (column_done && (pixel_x[5:2] == 4'(slot))) begin
+        word_columns[12*slot +: 12] <= column_next;
+      end
     end
   end
 
