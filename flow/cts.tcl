@@ -50,9 +50,9 @@ estimate_parasitics -placement
 set delay_step 15.0
 balance_taps $delay_step
 
-# Legalize the delay buffers and fix them with the rest of the trunk
+# Legalize the delay buffers and keep repair off them
 detailed_placement
-foreach inst $trunk_buffers {
+foreach inst $delay_buffers {
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
 }

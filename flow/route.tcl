@@ -33,7 +33,7 @@ repair_antennas
 # Route in detail
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $results/route_drc.rpt -droute_end_iter 64 -verbose 1 {*}$route_options
+  -output_drc $results/route_drc.rpt -droute_end_iter 64 -verbose 1 {*}[route_options]
 save_stage routed
 
 # Fill the rows, taps kept, with fill cells of each threshold voltage

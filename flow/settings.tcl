@@ -71,8 +71,10 @@ proc find_site {name} {
 }
 
 # Take the router's own additions from the file that the make include names
-set tree_options  {}
-set route_options {}
+set tree_options {}
+proc route_options {} {
+  return {}
+}
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
   source $::env(FLOW_HOOKS)
 }

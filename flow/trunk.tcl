@@ -275,16 +275,21 @@ proc tap_arrivals {} {
 
 # Delay the early taps so that every tap's latest register sees the same arrival
 # The tree builder balances each tap's own tree, padding free registers up to those behind
-# clock gates, but taps without clock gates stay early. Delay buffers go in the trunk ahead
-# of each early tap, one for each step of delay that it lacks.
+# clock gates, but taps without clock gates stay early. Each early tap gets delay buffers
+# at its output, ahead of its leaf tree, one for each step of delay that it lacks, as the
+# tree builder pads a branch. They belong to the leaf cluster, so the trunk itself stays
+# the same for every tap. The last one is as strong as a tap, since it drives the leaf tree.
 set delay_master BUFx2_ASAP7_75t_SL
 
+set delay_buffers {}
+
 proc balance_taps {step} {
-  global delay_master trunk_buffers trunk_nets
+  global delay_master tap_master
   set latest [tap_arrivals]
   set target [tcl::mathfunc::max {*}[dict values $latest]]
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $delay_master]
+  set last_master [[ord::get_db] findMaster $tap_master]
   set added 0
   dict for {tap arrival} $latest {
     set stages [expr {int(floor(($target - $arrival) / $step + 0.5))}]
@@ -292,33 +297,29 @@ proc balance_taps {step} {
       continue
     }
     set tap_inst [$block findInst $tap]
-    set input [$tap_inst findITerm A]
-    set net [$input getNet]
+    set output [$tap_inst findITerm Y]
+    set leaf_net [$output getNet]
     lassign [$tap_inst getLocation] x y
     $tap_inst setDoNotTouch 0
-    $net setDoNotTouch 0
-    $input disconnect
+    $output disconnect
+    set net [odb::dbNet_create $block ${tap}_delayed]
+    $output connect $net
     for {set stage 0} {$stage < $stages} {incr stage} {
-      set name [string map {clk_trunk_tap_ clk_trunk_delay_} $tap]_$stage
-      set inst [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block ${name}_out]
+      set name [string map {clk_trunk_tap_ clk_tap_delay_} $tap]_$stage
+      set inst [odb::dbInst_create $block [expr {$stage == $stages - 1 ? $last_master : $master}] $name]
+      set next [expr {$stage == $stages - 1 ? $leaf_net : [odb::dbNet_create $block ${name}_out]}]
       $inst setOrient [$tap_inst getOrient]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       [$inst findITerm A] connect $net
-      [$inst findITerm Y] connect $output
+      [$inst findITerm Y] connect $next
       [$inst findITerm VDD] connect [$block findNet VDD]
       [$inst findITerm VSS] connect [$block findNet VSS]
-      lappend trunk_nets $output
-      lappend trunk_buffers $inst
-      set net $output
+      lappend ::delay_buffers $inst
+      set net $next
       incr added
     }
-    $input connect $net
     $tap_inst setDoNotTouch 1
-    foreach trunk_net $trunk_nets {
-      $trunk_net setDoNotTouch 1
-    }
   }
   puts "clock: taps from [format %.1f [tcl::mathfunc::min {*}[dict values $latest]]] to [format %.1f $target] ps, $added delay buffers of $step ps added"
   return $added
