@@ -98,9 +98,9 @@ place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/final.odb
 
-# Picture of the placed layout
-picture: $(BUILD)/placed.odb
-	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(BUILD)/placed.def FLOW_PICTURE=$(abspath $(BUILD)/layout.png) $(VIEWER) flow/picture.tcl
+# Picture of the routed layout
+picture: $(BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(BUILD)/final.def FLOW_PICTURE=$(abspath $(BUILD)/layout.png) $(VIEWER) flow/picture.tcl
 	convert $(BUILD)/layout.png -resize 720x -colors 16 $(PICTURE)
 
 check-floorplan: $(BUILD)/placed.odb
@@ -209,3 +209,8 @@ clock-skew-fault: $(BUILD)/cts.odb
 	FAULT_KIND=clock FAULT_SOURCE=$< FAULT_DATABASE=$(CHECKS)/clock_fault.odb $(PNR) -threads $(THREADS) scripts/plant_fault.tcl
 	CHECK_DATABASE=$(CHECKS)/clock_fault.odb CHECK_REPORT=$(CHECKS)/clock_skew.txt scripts/expect_failure.sh \
 	  $(CHECKS)/clock_skew.log $(CHECKS)/clock_fault.odb.expect -- $(PNR) -threads $(THREADS) scripts/clock_skew.tcl
+
+# Whole sign-off: the layout to GDS, the sign-off command and the project's own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
