@@ -20,7 +20,8 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains
 save_stage global
 
-# Repair slew, capacitance, fanout and long wires
+# Put a buffer on every port, then repair slew, capacitance, fanout and long wires
+buffer_ports -inputs -outputs
 set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 repair_design
