@@ -42,28 +42,60 @@ Trunk
 ~~~~~
 
 A placed trunk of strong buffers runs from the root at the southwest corner
-to the centre of the band, and branches from there as a balanced tree to
-taps about 50 um apart. Each tap drives one leaf cluster. The trunk is
-balanced, so that every tap sees the same delay from the root. A gradient
+to the centre of the band, and branches from there as a balanced tree to 64
+taps. Each tap drives one leaf cluster. The trunk is balanced, so that every
+tap sees the same buffers and nearly the same wire from the root. A gradient
 along the band is never left for the leaves to absorb, because the skew
 target covers every register of the core, and registers in neighbouring
 clusters talk to each other. The tree builder works only below the taps, on
 the nets that the clock script lists.
 
-The farthest taps, near the northeast and southeast corners, lie about
-685 um of wire from the root (342.5 um to the centre of the 410 x 275 um core
-and 342.5 um on to a corner). Every other tap is matched to that delay.
+.. list-table::
+   :header-rows: 1
 
-Trunk wires are routed on M6 and M7 only, with a double-width rule
-(0.064 um). A double-width wire on the track next to a reserved track would
-leave 0.064 - 0.032 - 0.016 = 0.016 um to a minimum-width wire that the chip
-later places on the reserved track, against 0.032 um minimum spacing. Trunk
-wires are therefore centred on the second or third track of each group of
-four free tracks, which leaves 0.080 um to a wire on either reserved track,
-and their via pads keep the same clearance. The rule report counts trunk
-shapes closer than the minimum spacing to a reserved track, as well as
-shapes on reserved tracks and trunk wire off M6 and M7 beyond the pin via
-stacks. Every count must be zero.
+   * - Stage
+     - Cell
+     - Place
+   * - entry
+     - BUFx12f SLVT
+     - beside the clock pin, at the mouth of the first channel of the south row
+   * - root, three repeaters
+     - BUFx12f SLVT
+     - at most 100 um apart, up the channel and along the band to its centre
+   * - half
+     - BUFx24 SLVT
+     - middle of the west and the east half of the band
+   * - column
+     - BUFx16f SLVT
+     - eight columns in each half, one sixteenth of the core width apart
+   * - tap
+     - BUFx24 SLVT
+     - four in each column, 11 and 33 um above and below the band's centre line
+
+Each stage costs about 30 ps of buffer delay, and 100 um of M6 or M7 adds
+little to it, so the trunk uses few stages and long wires. SLVT buffers were
+the fastest that the trunk delay measurement found (36 ps per 100 um for
+BUFx12f). The 86 trunk buffers are a small part of the SLVT share.
+
+Sinks are shared evenly among the taps, nearest pairs first, because the
+flip-flop tables of the labellers would otherwise load their nearest taps
+with three times the mean. The tree builder first builds the trees behind
+the clock gates and then the leaf trees below the taps, so that it sees the
+gated delay and hangs the clock gates high in each tap's tree. It pads the
+free registers of a tap with clock gates up to the gated ones, and a tap
+without clock gates would be early. Each tap whose latest register is early
+therefore gets delay buffers at its output, one for each 15 ps that it
+lacks. They belong to its leaf cluster, like the tree builder's own padding.
+
+Trunk wires are routed on M6 and M7 only, with a rule of double spacing at
+the least width. The kit's M6 and M7 have no 64 nm width, so the plan's
+double-width wire cannot be drawn. At the least width a trunk wire on the
+track next to a reserved track leaves a whole spacing and more to a wire
+that the chip later places there. Only the trunk nets carry the clock
+signal type, which holds them to the trunk layers in routing, and the
+router routes them first. The rule report counts shapes on reserved tracks,
+trunk wire off M6 and M7 beyond the pin via stacks, and listed cells
+without padding. Every count must be zero.
 
 Budget
 ~~~~~~
@@ -73,26 +105,26 @@ Budget
 
    * - Quantity
      - Target at SS
-     - Measured
+     - Measured (tree stage, commit 1358c05)
    * - insertion, root to taps
      - at most 290 ps
-     - to be measured at the first placement
+     - about 250 ps
    * - insertion, taps to leaves
      - at most 90 ps
-     - to be measured after the first clock tree
+     - up to about 280 ps with the padding to the gated branches
    * - insertion, total
      - at most 380 ps
-     - to be measured after the first clock tree
-   * - skew over every core register
+     - 532.1 ps, not met
+   * - skew over every core register and macro clock pin
      - at most 60 ps
-     - to be measured after the first clock tree
+     - 73.7 ps, not met
    * - trunk delay per 100 um, buffered M6 and M7
      - at most 42 ps (290 ps over 685 um)
-     - to be measured at the first placement
+     - 36 ps for SLVT BUFx12f
 
-The outline, the trunk buffer sizes and their threshold voltage are chosen
-so that the measured trunk delay fits the 290 ps. The project's own script
-measures insertion and skew, since the sign-off command does not.
+The project's own script, ``make clock-skew``, measures insertion and skew,
+since the sign-off command does not. The run record of the first clock tree
+(runs/) gives the runs that led here and what is left to try.
 
 Ports
 ~~~~~

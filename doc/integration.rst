@@ -83,9 +83,37 @@ values. A typical start-up:
 Read ``BAND_CONTROL`` bit 31 before you write a chain's band again: a write
 while its commit is pending waits until both streams have taken the band.
 
-What is delivered now
----------------------
+Hand-off views
+--------------
 
-At this milestone the block is synthesized and placed. The hand-off views
-(GDS, LEF, Liberty, netlist, SPEF and SDC of the routed block) are not
-built yet, and the block is not signed off (README, status).
+``make views`` builds the views of the routed block into ``build/views/``
+from the final database. Each timing view and each SPEF comes from a session
+that loads only its own corner, so that the fast view never carries the slow
+corner's delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``ephraim_tld.gds``
+     - layout, merged with the kit's cell layouts; the SRAM macros are empty
+       cells, because the kit ships no layout for them
+   * - ``ephraim_tld.lef``
+     - abstract, with the reserved M6 and M7 tracks left open over the block
+   * - ``ephraim_tld_slow.lib``, ``ephraim_tld_fast.lib``
+     - timing models at SS and FF, from constraints without driving cells,
+       with ``scan_en`` free so that the shift arcs are in them
+   * - ``ephraim_tld_slow.spef``, ``ephraim_tld_fast.spef``
+     - extracted parasitics at each corner
+   * - ``ephraim_tld.v``
+     - netlist of the routed block, fill and tap cells included
+   * - ``ephraim_tld.sdc``
+     - the functional constraints as the router applied them, with the
+       port budgets' reference pins resolved
+   * - ``func.sdc``, ``shift.sdc``
+     - the project's constraints by mode; they source a helper of the
+       sign-off command, so use ``ephraim_tld.sdc`` outside this project
+
+The block is not signed off yet. The README's status table lists each
+target with its measured figure and the run that made it.
