@@ -57,7 +57,7 @@ step unit-faults tests/unit/tracker/run.sh --mutants
 
 # sources, bench, coverage and mutants
 step function verdict build/ci/function.log \
-  signoff run signoff/ephraim_tld.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+  signoff run signoff/ephraim_tld.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # four-state run after reset, and its planted fault
 step four-state make four-state
@@ -77,7 +77,7 @@ step routing make route
 
 # router violations, unrouted nets and slack on the routed design, against the pending list
 step routed verdict build/ci/routed.log \
-  signoff run signoff/ephraim_tld.toml --only routing,slack --out build/signoff/routed
+  signoff run signoff/ephraim_tld.toml --only routing,slack -j 8 --out build/signoff/routed
 
 # scan shift through every chain of the routed netlist, and a broken chain
 step scan-shift make scan-shift

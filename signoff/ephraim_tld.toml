@@ -2,6 +2,9 @@
 include = "signoff/ephraim_tld.limits.toml"
 design = "design.json"
 
+# The layout has about 140,000 cells and fill, so each tool gets three times its time
+patience = 3
+
 [vars]
 netlist = "build/synth/ephraim_tld.v"
 layout = "build/flow/final.def"
