@@ -222,7 +222,7 @@ proc gated_clock_nets {} {
   return [lmap net [lsort -unique $nets] {$net getName}]
 }
 
-# Latest clock arrival below each tap, in ps, from the registers' clock pins
+# Mean clock arrival below each tap, in ps, from the registers' clock pins
 proc tap_of {inst} {
   while {![string match clk_trunk_tap_* [$inst getName]]} {
     set input ""
@@ -266,16 +266,20 @@ proc tap_arrivals {} {
     if {$tap == ""} {
       continue
     }
-    if {![dict exists $latest $tap] || $arrival > [dict get $latest $tap]} {
-      dict set latest $tap $arrival
-    }
+    dict lappend latest $tap $arrival
   }
-  return $latest
+  set means {}
+  dict for {tap arrivals} $latest {
+    dict set means $tap [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
 }
 
-# Delay the early taps so that every tap's latest register sees the same arrival
+# Delay the early taps so that the registers of every tap see the same mean arrival
 # The tree builder balances each tap's own tree, padding free registers up to those behind
-# clock gates, but taps without clock gates stay early. Each early tap gets delay buffers
+# clock gates, but taps without clock gates stay early. Means are matched rather than the
+# latest registers, because the port budgets count from the mean arrival, and the port
+# flops, far from their taps, are the latest registers of theirs. Each early tap gets delay buffers
 # at its output, ahead of its leaf tree, one for each step of delay that it lacks, as the
 # tree builder pads a branch. They belong to the leaf cluster, so the trunk itself stays
 # the same for every tap. The last one is as strong as a tap, since it drives the leaf tree.
