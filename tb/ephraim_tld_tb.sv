@@ -1005,6 +1005,69 @@ module ephraim_tld_tb;
     drive_frames(main_frame, tele_frame);
     drain();
     check_counters();
+    test_edges();
+  endtask
+
+  // colours on band bounds, runs near x = 0, 56 open labels, erosion after a frame, one stump
+  // Chain 0 gets bounds and a luma floor that the edge colour meets exactly. The rectangle is
+  // the box and one box height below it, and the single stump passes a candidate only if the
+  // bottom right cell is dark. The lamp of one line in strip row 4 is bright there unless its
+  // rectangle waits for row 5, the frame's last. The main frame ends with a green line, which
+  // chain 3 must not see above the next frame's first line.
+  task automatic test_edges();
+    tld_frame edge_frame;
+    tld_frame label_frame;
+    tld_frame next_frame;
+    valid_gap_percent = 0;
+
+    // free the lamps of the shapes, which these boxes would join
+    reg_write(16'h0010, 32'h0000_0042);
+    drive_frames(empty_scene(64, 1), empty_scene(64, 1));
+    drain();
+    reg_write(16'h0010, 32'h0000_0842);
+
+    set_band(0, chroma_box(190, 255, 30, 45), chroma_box(190, 255, 30, 70), size_limits(2, 255, 1, 255),
+             band_control(76, 1, 0));
+    set_band(3, chroma_box(0, 30, 120, 160), chroma_box(0, 50, 100, 180), size_limits(2, 255, 2, 255),
+             band_control(30, 1, 1));
+    reg_write(16'h0012, 32'h4);
+
+    // a cascade of one stump
+    begin
+      bit [63:0] single [$];
+      single.push_back(stump(15, 10, 1, -1, 0, 0));
+      load_cascade(single, 1);
+    end
+
+    // main: runs left of a run that starts two pixels on, the edge lamp and a lamp of one line
+    edge_frame = new(64, 24);
+    edge_frame.add(ShapeRect, 0, 1, 2, 5, ColourDeepRed);
+    edge_frame.add(ShapeRect, 3, 7, 6, 9, ColourDeepRed);
+    edge_frame.add(ShapeRect, 8, 9, 12, 15, ColourDeepRed);
+    edge_frame.add(ShapeRect, 11, 15, 16, 19, ColourDeepRed);
+    edge_frame.lamp(24, 1, 4, ColourEdgeRed, 3);
+    edge_frame.add(ShapeRect, 56, 58, 16, 16, ColourDeepRed);
+    edge_frame.add(ShapeRect, 32, 50, 23, 23, ColourGreen);
+
+    // tele: 54 specks and two squares that take labels 54 and 55 of chain 3
+    label_frame = new(232, 6);
+    for (int i = 0; i < 54; i++) label_frame.add(ShapeRect, 4 * i, 4 * i + 2, 0, 2, ColourGreen);
+    label_frame.add(ShapeRect, 216, 219, 0, 3, ColourGreen);
+    label_frame.add(ShapeRect, 221, 224, 0, 3, ColourGreen);
+
+    next_frame = new(64, 16);
+    next_frame.add(ShapeRect, 36, 47, 0, 5, ColourGreen);
+
+    // hold the last lines back, to give the lamp of one line time to reach the verifier
+    $display("bench: edge colours, runs at x = 0 and 56 labels");
+    for (int y = 0; y < edge_frame.height; y++) begin
+      drive_line(0, edge_frame, y, y == 0, y == edge_frame.height - 1, FaultNone, (y >= 19 && y <= 21) ? 300 : -1);
+      if (y < label_frame.height) drive_line(1, label_frame, y, y == 0, y == label_frame.height - 1);
+    end
+    $display("bench: eroded frame after a frame that ended with a set line");
+    drive_frames(next_frame, null);
+    drain();
+    check_counters();
   endtask
 
   // marks out of order, then normal frames with full detection
@@ -1016,6 +1079,7 @@ module ephraim_tld_tb;
     configure();
     leak_frame = new(64, 8);
     leak_frame.add(ShapeStripes, 0, 63, 1, 7, ColourRedHalo, 2, 1);
+    leak_frame.lamp(40, 1, 6, ColourGreen, 1);
     main_frame = new(64, 12);
     main_frame.lamp(4, 3, 6, ColourRed, 3);
     main_frame.lamp(40, 3, 6, ColourAmber, 3);
@@ -1126,6 +1190,22 @@ module ephraim_tld_tb;
     reg_check(16'h0123, "BAND_CONTROL 2");
     reg_check(16'h0013, "CASCADE_LENGTH");
     check_counters();
+
+    // check the upper bank in a load of its own, once the traffic is over
+    reg_write(16'h0001, 32'h1);
+    test_stump_banks();
+    reg_write(16'h0001, 32'h0);
+  endtask
+
+  // stump 300 written before stump 44, which shares its word in the other bank
+  task automatic test_stump_banks();
+    reg_write(16'h1000 + 16'(2 * 300), 32'h5A0C_3F7B);
+    reg_write(16'h1001 + 16'(2 * 300), 32'h0000_0A5C);
+    reg_write(16'h1000 + 16'(2 * 44), 32'h0000_0001);
+    reg_write(16'h1001 + 16'(2 * 44), 32'h0000_0002);
+    reg_check(16'h1000 + 16'(2 * 300), "stump 300 low word");
+    reg_check(16'h1001 + 16'(2 * 300), "stump 300 high word");
+    reg_check(16'h1000 + 16'(2 * 44), "stump 44 low word");
   endtask
 
   // a pix_sof between two band writes, then a band write behind a pending commit
@@ -1191,6 +1271,33 @@ module ephraim_tld_tb;
     drive_frames(full_frame, full_frame);
     drive_frames(extra_frame, extra_frame);
     drain();
+    check_counters();
+    test_held_update();
+  endtask
+
+  // tracker thresholds written while lamp_ready holds a frame update of 64 lamps
+  // Every lamp goes unseen, so its mean falls to 191, between the on threshold of 200 and the
+  // off threshold. A frame update reads its settings once, so the off threshold raised to 255
+  // during the update turns the lamps off only from the next frame on.
+  task automatic test_held_update();
+    int waited;
+    reg_write(16'h0011, 32'hC040_40C8);
+    ready_mode = ReadyLow;
+    drive_frames(empty_scene(64, 1), null);
+    waited = 0;
+    while (lamp_valid !== 1'b1 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (lamp_valid !== 1'b1) fail("no lamp record was offered for the held frame update");
+    repeat (200) @(posedge clk);
+
+    // have the model end the frame before the write, as the block did
+    void'(board.outstanding());
+    $display("bench: off threshold raised while the frame update is held");
+    reg_write(16'h0011, 32'hC040_FFC8);
+    drain();
+    reg_check(16'h0011, "TRACK_THRESH");
     check_counters();
   endtask
 
