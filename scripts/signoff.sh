@@ -47,7 +47,7 @@ step four-state make four-state
 step scan-shift make scan-shift
 step rule-report make rule-report
 step slvt-share make slvt-share
-step clock-skew make clock-skew CHECK_DATABASE=build/flow/final.odb
+step clock-skew make clock-skew CHECK_DATABASE=build/flow/final.odb FLOW_SPEF=build/signoff/ephraim_tld/parasitics/SS.spef
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
