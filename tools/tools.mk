@@ -37,6 +37,10 @@ SYNTH_MACROS := fakeram_256x128 fakeram7_256x34 fakeram7_256x256 fakeram_256x64 
 SYNTH_CELL_LIBS := $(foreach vt,$(SYNTH_VT),$(foreach group,$(SYNTH_CELL_GROUPS),$(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 SYNTH_MACRO_LIBS := $(foreach macro,$(SYNTH_MACROS),$(SYNTH_LIB_DIR)/$(macro).lib)
 SYNTH_LIBS := $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
+
+# The layout adds SLVT cells in the clock trunk, so equivalence reads every threshold voltage
+EQUIV_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,$(SYNTH_CELL_GROUPS),$(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+EQUIV_LIBS := $(EQUIV_CELL_LIBS) $(SYNTH_MACRO_LIBS)
 SYNTH_THREADS ?= 4
 SYNTH_PARAMETERS ?=
 
@@ -77,12 +81,12 @@ equiv: $(EQUIV_NETLIST)
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
 	@echo "equivalence: $(EQUIV_NETLIST) against the RTL"
-	@$(SYNTH_EXE) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	@$(SYNTH_EXE) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -30 $(EQUIV_DIR)/ref.log; exit 1; }
 	@tclsh tools/remove_port.tcl scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	@if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages; fi
-	@tclsh tools/equiv_job.tcl $(EQUIV_DIR)/job.yaml $(DESIGN_TOP) "clk reg_clk" $(SYNTH_LIBS)
+	@tclsh tools/equiv_job.tcl $(EQUIV_DIR)/job.yaml $(DESIGN_TOP) "clk reg_clk" $(EQUIV_LIBS)
 	@cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -20 equiv.log; echo "equivalence: exit $$status"; exit $$status
 
