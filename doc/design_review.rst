@@ -5,7 +5,8 @@ Before design work started, the architecture was reviewed from the
 requirements and the plan alone. Each fault in the table was shown with a
 concrete failing case, and the plan was changed before any RTL was written.
 Rows 1 to 17 come from that review. Rows a to f come from a second reading of
-the fixed plan, and row g from the first synthesis. The last column names the test or run that must show the
+the fixed plan, row g from the first synthesis, and rows h and i from the
+first clock tree. The last column names the test or run that must show the
 fault gone. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -236,4 +237,24 @@ fault gone. Bench runs are named by their ``+test`` argument.
        is now about 18,200 cells and the block has four chains.
      - labeller unit test (145 cases against a model with 64 labels);
        bench runs ``runs`` and ``shortlines``
-
+   * - h
+     - The tree builder balances only the tree of one tap. A tap with clock
+       gates has its free registers padded up to the gated branches, 100 to
+       180 ps below the tap, and a tap without clock gates stays early, so
+       registers of neighbouring taps that talk to each other were up to
+       200 ps apart.
+     - serious
+     - Sinks are shared evenly among 64 taps, the gated trees are built
+       first, and each early tap gets delay buffers at its output, matched
+       by the mean arrival of its registers.
+     - ``make clock-skew`` on the routed database (59.8 ps of skew); the
+       insertion delay of 474.8 ps stays open
+   * - i
+     - Delay buffers that balance the taps, placed in the trunk ahead of
+       each tap, stand side by side, and the router joins them on M2 and
+       M3, which breaks the rule that the trunk uses only M6 and M7.
+     - minor
+     - The delay buffers stand at the tap outputs, as padding of the leaf
+       cluster, and the last one is as strong as a tap.
+     - ``make rule-report`` (22 trunk shapes left, all pin via stacks that
+       step aside, listed as open)
