@@ -52,3 +52,39 @@ empty where the stage was not reached.
      -
      -
      - 20,424
+   * - clock tree, nine-stage LVT trunk (trial)
+     - 4
+     - clock tree
+     - -6
+     - -0.057
+     - +10
+     -
+     -
+     -
+   * - first route (trial)
+     - 4
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 26
+     -
+   * - routing, commit 1358c05
+     - 4
+     - GDS
+     - 0
+     - 0
+     - +10
+     - 0
+     - 0
+     -
+   * - routing, commit 1ae8294
+     - 4
+     - GDS, whole sign-off run
+     - 0
+     - 0
+     - +9
+     - 0
+     - 0
+     - 21,938

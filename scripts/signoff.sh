@@ -22,10 +22,10 @@ step() {
   fi
 }
 
-# pass only on SIGNOFF PASS, and keep the verdict line
+# pass only on SIGNOFF PASS, keep the verdict line, and record the figures in runs/signoff.csv
 command_verdict() {
   local log=build/signoff/command.log
-  signoff run signoff/ephraim_tld.toml -j 4 2>&1 | tee "$log"
+  signoff run signoff/ephraim_tld.toml -j 4 --record 2>&1 | tee "$log"
   local last
   last=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -1)
   echo "signoff: verdict: ${last:-none}"
