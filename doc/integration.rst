@@ -112,7 +112,7 @@ corner's delays.
      - the functional constraints as the router applied them, with the
        port budgets' reference pins resolved
    * - ``func.sdc``, ``shift.sdc``
-     - the project's constraints by mode; they source a helper of the
+     - the project's constraints by mode; they source a Tcl file of the
        sign-off command, so use ``ephraim_tld.sdc`` outside this project
 
 The block is not signed off yet. The README's status table lists each
