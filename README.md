@@ -121,8 +121,11 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make four-state`, `make scan-shift`, `make rule-report`,
 `make slvt-share`, `make clock-skew`, and the planted-fault runs
 `make four-state-fault`, `make scan-shift-fault`, `make rule-report-fault`,
-`make slvt-share-fault` and `make clock-skew-fault`. Each stage reruns only
-when the content of its inputs changes.
+`make slvt-share-fault` and `make clock-skew-fault`. The last three pass
+only when their check fails on the planted fault with the expected message;
+`make four-state-fault` and `make scan-shift-fault` end in the check's own
+failure, which CI requires. Each stage reruns only when the content of its
+inputs changes.
 
 Required tools:
 
