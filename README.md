@@ -108,7 +108,9 @@ clock tree and routing at full size; the sign-off command's routing and
 slack checks on the routed design, against signoff/pending; the scan shift
 through every chain of the routed netlist and its planted fault; and
 equivalence of the routed netlist with the RTL. It closes with a count of
-passed and failed steps.
+passed and failed steps. A run from a clean clone of commit f763157 passed
+all 15 steps in 78 minutes on a busy machine, with 98.46% of lines, 96.73%
+of branches, and 90% and 85% of the drawn mutants caught.
 
 `make signoff` builds the layout to GDS and the hand-off views, runs the
 whole sign-off command and then the project's own checks, and passes only
