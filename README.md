@@ -60,6 +60,8 @@ Closed:
 - synthesis, scan insertion (16 chains), floorplan, placement, the designed
   clock trunk with its leaf trees, routing, fill and the GDS merge, with the
   manufacturability rules applied
+- RTL freeze at commit d36ca2e (runs/rtl_freeze.rst); later RTL changes
+  need a reason from a report, a review or a failing test
 - the project's own checks: scan shift through every chain, the four-state
   run after reset, the rule report, the SLVT share, and clock skew,
   insertion, port flops and bank hold; each is seen to fail on a planted
@@ -91,7 +93,9 @@ Open:
   simulator only. That reload was moved after the traffic in the bench
   run, and the model's handling of candidates around a long load is still
   to be checked.
-- The RTL is not frozen yet.
+- `make signoff` has not yet been run as one command. Its parts were run
+  one by one on the layout of commit 1ae8294: the whole sign-off run, the
+  hand-off views and the project's checks, with the figures above.
 
 ## Building and testing
 
