@@ -67,16 +67,29 @@ buffer left 99 ps of slew on the leaf tree, hold repair could not finish
      - -229
      - +6
      - 24
-   * - strong last delay buffer, trunk routed first
+   * - strong last delay buffer, trunk routed first (trial)
      - 0
      - 0
      - +10
      - 8
+   * - as above, taps balanced by their mean arrival, commit 1ae8294
+     - 0
+     - 0
+     - +9
+     - 22
+   * - trunk buffers in the lanes between supply straps (trial)
+     - 0
+     - 0
+     - +7
+     - 23
 
-The eight shapes that remain are M5 jogs of up to 1.3 um beside three trunk
-buffer input pins, where the via stack from M1 to M6 steps aside from the
-M5 supply straps. Trunk buffers placed clear of the straps are the next
-thing to try. Shapes on reserved tracks and listed cells without padding
+The shapes that remain are M4 and M5 jogs of up to 1.75 um beside trunk
+buffer pins, where the via stack from the pin to M6 steps aside; their
+count moves between 8 and 23 from one placement to the next. A trial that
+placed every trunk buffer with its input pin in the lane between two M5
+straps, and the trunk's horizontal run between two M8 straps, where no
+supply via stack stands, left 23, so the straps are not the cause, and that
+trial was not kept. Shapes on reserved tracks and listed cells without padding
 were zero in every run. Hold repair at global route added about 9,900
 buffers, most of them for the fast corner, where the on-chip variation on
 the long clock paths to the taps takes most of the hold margin.

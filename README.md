@@ -75,8 +75,8 @@ Open:
   150 ps below the tap (runs/clock_tree.rst).
 - The rule report finds 22 trunk shapes on M4 and M5, jogs of up to
   1.75 um beside trunk buffer pins where the via stack from the pin to M6
-  steps aside (runs/routing_1.rst). Trunk buffers placed in the lanes
-  between the supply straps did not remove them.
+  steps aside (runs/routing_1.rst). A trial with the trunk buffers placed
+  in the lanes between the supply straps did not remove them.
 - runs/signoff.csv has no row yet, so the sign-off command's record check
   fails. `make signoff` now runs the command with `--record`.
 - The whole sign-off run reads the DRC deck on 198 of the die's 988
