@@ -95,3 +95,8 @@ fakeram7_256x256 = 3.0
 [[goal]]
 figure = "bench_gpixels_per_s"
 min = 1.45
+
+# Outline at RTL freeze: 1.5:1 at 62% starting utilization, core plus its margin
+[[goal]]
+figure = "die_area_um2"
+max = 94000
