@@ -162,22 +162,69 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py | $(KIT)/kit.done
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) flow/gds.py $(BUILD)/final.def $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 	@grep "^gds: " $(BUILD)/gds.log
 
-# Hand-off views: abstract, timing models and parasitics by corner, netlist, constraints and GDS
-VIEWS      ?= build/views
-VIEWS_ENV  := VIEWS_DIR=$(VIEWS) VIEWS_DATABASE=$(BUILD)/final.odb VIEWS_DEF=$(BUILD)/final.def
+# Hand-off views: GDS, abstract, timing models and parasitics by corner, netlist, scan chains
+# and standalone constraints by mode. VIEWS_FROM names the folder of the routed database, so
+# that the views can also be made from a copy of it.
+VIEWS        ?= build/views
+VIEWS_FROM   ?= $(BUILD)
+VIEWS_WORK   ?= $(BUILD)/views_work
+VIEWS_FAULT  ?= $(VIEWS_WORK)/fault
+TYPICAL_LIBS := $(call corner_libs,TT)
+VIEWS_ENV     = VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEWS_DATABASE=$(VIEWS_FROM)/final.odb \
+                VIEWS_DEF=$(VIEWS_FROM)/final.def VIEWS_SLOW_LIBS=$(KIT)/slow VIEWS_FAST_LIBS=$(KIT)/fast \
+                VIEWS_TYPICAL_LIBS=$(VIEWS_WORK)/typical VIEWS_CONSTRAINTS=constraints
+VIEWS_PARTS  := slow typical fast design func shift
 
-views: $(BUILD)/views.done
+.PHONY: views-fault port-table
+views: $(VIEWS_WORK)/views.done
 
-$(BUILD)/views.done: $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl scripts/check_views.tcl constraints/func.sdc constraints/shift.sdc | $(KIT)/kit.done
+# Copy the kit's typical libraries, which the flow's own kit leaves out
+$(VIEWS_WORK)/typical.done: $(TYPICAL_LIBS)
+	rm -rf $(VIEWS_WORK)/typical
+	mkdir -p $(VIEWS_WORK)/typical
+	cp $(TYPICAL_LIBS) $(VIEWS_WORK)/typical/
+	touch $@
+
+# Write each corner in a session of its own, then the constraints, which read every corner
+$(VIEWS_WORK)/views.done: $(VIEWS_FROM)/final.odb $(VIEWS_FROM)/final.gds flow/views.tcl scripts/check_views.tcl \
+  constraints/func.sdc constraints/shift.sdc $(VIEWS_WORK)/typical.done | $(KIT)/kit.done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
-	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
-	$(VIEWS_ENV) VIEWS_PART=slow $(PNR) -threads $(THREADS) -log $(BUILD)/views_slow.log flow/views.tcl
-	$(VIEWS_ENV) VIEWS_PART=fast $(PNR) -threads $(THREADS) -log $(BUILD)/views_fast.log flow/views.tcl
-	$(VIEWS_ENV) VIEWS_PART=design $(PNR) -threads $(THREADS) -log $(BUILD)/views_design.log flow/views.tcl
-	$(VIEWS_ENV) $(PNR) -threads $(THREADS) -log $(BUILD)/views_check.log scripts/check_views.tcl
+	cp $(VIEWS_FROM)/final.gds $(VIEWS)/$(DESIGN).gds
+	@for part in $(VIEWS_PARTS); do \
+	  echo "views: $$part, log in $(VIEWS_WORK)/views_$$part.log"; \
+	  $(VIEWS_ENV) VIEWS_PART=$$part $(PNR) -threads $(THREADS) -log $(VIEWS_WORK)/views_$$part.log flow/views.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(VIEWS_WORK)/views_$$part.log; exit 1; }; \
+	  grep "^views: wrote" $(VIEWS_WORK)/views_$$part.log; \
+	done
+	$(VIEWS_ENV) VIEWS_CHECK=func $(PNR) -threads $(THREADS) -log $(VIEWS_WORK)/views_check.log scripts/check_views.tcl
+	$(VIEWS_ENV) VIEWS_CHECK=shift $(PNR) -threads $(THREADS) -log $(VIEWS_WORK)/views_check_shift.log scripts/check_views.tcl
 	touch $@
+
+# The view check on a damaged copy of the views, which must fail: an obstruction over the
+# first reserved M6 track, a slow model without its corner, and constraints that source a file
+VIEWS_FAULT_LINES := "FAIL: abstract leaves M6 open on" "FAIL: ephraim_tld_slow.lib gives its corner" \
+                     "FAIL: ephraim_tld_func.sdc sources no file"
+
+views-fault: $(VIEWS_WORK)/views.done
+	rm -rf $(VIEWS_FAULT)
+	mkdir -p $(VIEWS_FAULT)
+	for file in $(abspath $(VIEWS))/*; do ln -s $$file $(VIEWS_FAULT)/; done
+	rm $(VIEWS_FAULT)/$(DESIGN).lef $(VIEWS_FAULT)/$(DESIGN)_slow.lib $(VIEWS_FAULT)/$(DESIGN)_func.sdc
+	sed -e '/^  OBS/,/^  END/{' -e '/^ *LAYER M6 ;/a\     RECT  0 0.250 10.000 0.300 ;' -e '}' \
+	  $(VIEWS)/$(DESIGN).lef > $(VIEWS_FAULT)/$(DESIGN).lef
+	sed -e '/nom_voltage\|nom_temperature\|default_operating_conditions/d' -e '/^  operating_conditions/,/^  }/d' \
+	  $(VIEWS)/$(DESIGN)_slow.lib > $(VIEWS_FAULT)/$(DESIGN)_slow.lib
+	{ echo "source /opt/signoff/sdc.tcl"; cat $(VIEWS)/$(DESIGN)_func.sdc; } > $(VIEWS_FAULT)/$(DESIGN)_func.sdc
+	printf '%s\n' $(VIEWS_FAULT_LINES) > $(VIEWS_FAULT).expect
+	$(VIEWS_ENV) VIEWS_DIR=$(VIEWS_FAULT) VIEWS_CHECK=func scripts/expect_failure.sh $(VIEWS_WORK)/views_fault.log \
+	  $(VIEWS_FAULT).expect -- $(PNR) -threads $(THREADS) scripts/check_views.tcl
+
+# Port, supply, reserved-track, clock and scan tables of the integration notes, from the
+# routed DEF and the views
+port-table: $(VIEWS_WORK)/views.done
+	$(VIEWS_ENV) PORT_TABLE_DOC=doc/integration.rst $(PNR) -threads $(THREADS) -log $(VIEWS_WORK)/port_table.log \
+	  scripts/port_table.tcl
 
 # Layout checks on the routed and clock databases, and their planted faults
 CHECKS := build/flow_checks
