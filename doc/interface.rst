@@ -437,6 +437,14 @@ arrives. Write ``CASCADE_LENGTH``, then clear ``cascade_load``. Candidates
 wait in their queues during the load. A candidate is therefore always
 judged by one whole cascade.
 
+A candidate can expire while it waits, as it can outside a load. If its top
+row is overwritten, or its stream has started two frames since its own,
+before ``cascade_load`` is cleared, it is passed on as unverified and counted
+in ``UNVERIFIED``. The verifier judges one candidate at a time, so a candidate
+whose rectangle was complete before the ``CONTROL`` write was acknowledged
+may have been judged before the load or may still be waiting when the load
+begins. Either outcome is correct.
+
 Outside a cascade load, writes to stump words and to ``CASCADE_LENGTH``
 are ignored and stump words read 0. A high-word write with no low word
 since the last stump write writes the staging register's old value.
@@ -471,6 +479,10 @@ Requests that meet
      - Outcome
    * - cascade load against a candidate being judged
      - the load's ``CONTROL`` write waits for the verdict
+   * - cascade load against waiting candidates
+     - they wait, and one that expires before the load ends is unverified.
+       Whether one whose rectangle was complete before the ``CONTROL`` write
+       was acknowledged is judged first is free
    * - stump write outside a load
      - ignored
    * - band write against traffic

@@ -329,7 +329,7 @@ module ephraim_tld_tb;
         end
         commit_ack_cycle = cycle;
       end
-      model.reg_write(cycle, address, data);
+      model.reg_write(cycle, address, data, request_cycle);
     end
     reg_req <= 1'b0;
     waited = 0;
@@ -543,11 +543,13 @@ module ephraim_tld_tb;
     ready_mode = ReadyHigh;
     drive_idle(1);
     waited = 0;
-    while (board.outstanding() != 0 && waited < limit_cycles) begin
-      repeat (200) @(posedge clk);
-      waited += 200;
-    end
-    repeat (800) @(posedge clk);
+    do begin
+      while (board.outstanding() != 0 && waited < limit_cycles) begin
+        repeat (200) @(posedge clk);
+        waited += 200;
+      end
+      repeat (800) @(posedge clk);
+    end while (board.settle() && waited < limit_cycles);
     if (board.outstanding() != 0) begin
       fail($sformatf("%0d predicted records did not arrive", board.outstanding()));
     end
@@ -572,11 +574,28 @@ module ephraim_tld_tb;
     $display("bench: %s reads %08h", name, data);
   endtask
 
+  // UNVERIFIED, which the model can bound where a cascade load left verdicts free
+  task automatic check_unverified();
+    bit [31:0] data;
+    int low;
+    int high;
+    if (!model.unverified_range(low, high) || low == high) begin
+      reg_check(16'h0006, "UNVERIFIED");
+      return;
+    end
+    reg_read(16'h0006, data);
+    if (data[31:16] != 0 || data[15:0] < low || data[15:0] > high) begin
+      fail($sformatf("register UNVERIFIED (0006) reads %08h, expected %0d to %0d", data, low, high));
+    end else begin
+      $display("bench: register UNVERIFIED reads %0d, within %0d to %0d", data[15:0], low, high);
+    end
+  endtask
+
   task automatic check_counters();
     reg_check(16'h0003, "MARK_ERRORS");
     reg_check(16'h0004, "CAND_DROPS");
     reg_check(16'h0005, "RUN_DROPS");
-    reg_check(16'h0006, "UNVERIFIED");
+    check_unverified();
     reg_check(16'h0007, "TRACK_DROPS");
   endtask
 
@@ -1154,6 +1173,7 @@ module ephraim_tld_tb;
       begin
         // new cascade while candidates arrive
         wait (lines_driven >= 20 + 4);
+        $display("bench: cascade load requested after line %0d, cycle %0d", lines_driven, cycle);
         reg_write(16'h0001, 32'h1);
         reg_check(16'h0001, "CONTROL");
         begin
@@ -1169,8 +1189,13 @@ module ephraim_tld_tb;
         reg_check(16'h1000 + 16'(2 * cascade_b.size()), "stump low word from the staging register");
         reg_check(16'h1001 + 16'(2 * cascade_b.size()), "stump high word");
         reg_check(16'h1002, "stump 1 low word");
+
+        // Write the upper bank in this load too. The load then ends near the second tele pix_sof
+        // after frame 0, so tele candidates still queued when it began may expire.
+        test_stump_banks();
         reg_write(16'h0013, cascade_b.size());
         reg_write(16'h0001, 32'h0);
+        $display("bench: cascade load cleared after line %0d, cycle %0d", lines_driven, cycle);
         reg_check(16'h1002, "stump word outside a load");
         reg_write(16'h1000, 32'hFFFF_FFFF);
         reg_write(16'h1001, 32'hFFFF_FFFF);
@@ -1190,11 +1215,6 @@ module ephraim_tld_tb;
     reg_check(16'h0123, "BAND_CONTROL 2");
     reg_check(16'h0013, "CASCADE_LENGTH");
     check_counters();
-
-    // check the upper bank in a load of its own, once the traffic is over
-    reg_write(16'h0001, 32'h1);
-    test_stump_banks();
-    reg_write(16'h0001, 32'h0);
   endtask
 
   // stump 300 written before stump 44, which shares its word in the other bank

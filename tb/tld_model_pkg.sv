@@ -42,6 +42,13 @@ package tld_model_pkg;
     int         strong_count;
   } model_candidate_t;
 
+  // rows of a candidate's rectangle at its judgement
+  typedef enum int {
+    RowsHeld,
+    RowsLost,
+    RowsFree
+  } rows_state_t;
+
   typedef struct {
     int start;
     int stop;
@@ -58,6 +65,8 @@ package tld_model_pkg;
     bit          matched;
   } model_record_t;
 
+  typedef class tld_outcome;
+
   // records of one frame end of one stream
   class tld_record_group;
     int            stream;
@@ -68,6 +77,7 @@ package tld_model_pkg;
     model_record_t records[$];
     int            freed_ids[$];
     int            extra_scores[$];
+    tld_outcome    outcomes[$];
   endclass
 
   // pack one lamp record
@@ -569,6 +579,19 @@ package tld_model_pkg;
       return text;
     endfunction
 
+    // every lamp's state, for telling outcomes apart
+    function string state_text();
+      string text;
+      text = $sformatf("next %0d drops %0d", next_id, track_drops);
+      for (int lamp = 0; lamp < ModelLamps; lamp++) begin
+        if (!live[lamp]) continue;
+        text = {text, $sformatf(" [%0d id %0d %s m%0d s%0d f%0d a%0d u%0d]", lamp, lamp_id[lamp],
+                                box_text(box[lamp]), mean[lamp], state[lamp], flash_count[lamp], age[lamp],
+                                unseen[lamp])};
+      end
+      return text;
+    endfunction
+
     function string sorted_signature();
       string items [$];
       string text;
@@ -582,6 +605,17 @@ package tld_model_pkg;
       foreach (items[i]) text = {text, items[i]};
       return text;
     endfunction
+  endclass
+
+  // one allowed outcome of a frame whose verdicts are partly free
+  class tld_outcome;
+    model_record_t    records[$];
+    int               freed_ids[$];
+    tld_tracker_model tracker;
+    int               unverified_low;
+    int               unverified_high;
+    string            record_key;
+    string            key;
   endclass
 
   // a finished frame of one stream, judged when its records are needed
@@ -647,6 +681,7 @@ package tld_model_pkg;
     int        green_now [ModelLineMax];
     model_candidate_t candidates [$];
     tld_frame_record  pending [$];
+    bit        unresolved;
   endclass
 
   // the whole block
@@ -672,13 +707,16 @@ package tld_model_pkg;
     longint           stall_begin [$];
     longint           stall_end [$];
 
-    // windows of cascade load, from the acknowledge that set it to the one that cleared it
+    // windows of cascade load, from the acknowledge that set it to the one that cleared it, and
+    // the cycle in which the host asked for it
     longint           load_begin [$];
     longint           load_end [$];
+    longint           load_request [$];
 
     // counters
     int               mark_errors [2];
     int               unverified;
+    int               unverified_spread;
     bit               counters_unknown;
 
     tld_stream_model  streams [2];
@@ -769,6 +807,7 @@ package tld_model_pkg;
         streams[s].sof_cycles.delete();
         streams[s].candidates.delete();
         streams[s].pending.delete();
+        streams[s].unresolved = 0;
         trackers[s].clear();
         trackers[s].track_drops = 0;
         groups[s].delete();
@@ -776,12 +815,13 @@ package tld_model_pkg;
         last_sof_cycle[s] = -1000000;
       end
       unverified = 0;
+      unverified_spread = 0;
       counters_unknown = 0;
       last_eol_cycle = -1000000;
     endfunction
 
     // register write, in the order in which the core performs it
-    function void reg_write(longint cycle, bit [15:0] address, bit [31:0] data);
+    function void reg_write(longint cycle, bit [15:0] address, bit [31:0] data, longint request = -1);
       now = cycle;
       if (address == 16'h0001) begin
         if (!data[0] && cascade_load) begin
@@ -791,6 +831,7 @@ package tld_model_pkg;
         if (data[0] && !cascade_load) begin
           load_begin.push_back(cycle);
           load_end.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+          load_request.push_back((request >= 0) ? request : cycle);
         end
         cascade_load = data[0];
       end else if (address == 16'h0010) begin
@@ -831,6 +872,15 @@ package tld_model_pkg;
       return (value > 65535) ? 16'hFFFF : value[15:0];
     endfunction
 
+    // bounds of UNVERIFIED; returns 0 when they are not known
+    function bit unverified_range(output int low, output int high);
+      low = unverified;
+      high = unverified + unverified_spread;
+      if (high > 65535) high = 65535;
+      if (low > 65535) low = 65535;
+      return !counters_unknown && !streams[0].unresolved && !streams[1].unresolved;
+    endfunction
+
     // expected read data; returns 0 when the value is free
     function bit reg_read(bit [15:0] address, output bit [31:0] data);
       data = '0;
@@ -848,8 +898,10 @@ package tld_model_pkg;
           data = {16'b0, saturate16(run_drops())};
         end
         16'h0006: begin
-          if (counters_unknown) return 0;
-          data = {16'b0, saturate16(unverified)};
+          int low;
+          int high;
+          if (!unverified_range(low, high) || low != high) return 0;
+          data = {16'b0, saturate16(low)};
         end
         16'h0007: begin
           if (counters_unknown) return 0;
@@ -1148,7 +1200,10 @@ package tld_model_pkg;
     // second pix_sof after its own. A loss at or before the earliest judgement makes the candidate
     // unverified. The model takes every other candidate as judged, that is, it expects a verifier
     // that is not held to serve a ready head before a later loss.
-    function bit rows_lost(tld_frame_record fr, model_box_t box);
+    // A candidate that was ready before a load was acknowledged may still have waited in its queue
+    // when the load began, behind the verifier's other work. Where it would then be lost before
+    // the load ends, both verdicts are allowed (RowsFree).
+    function rows_state_t rows_state(tld_frame_record fr, model_box_t box);
       tld_stream_model st;
       int c0, c1, r0, r1;
       bit clipped;
@@ -1156,7 +1211,7 @@ package tld_model_pkg;
       longint lost;
       st = streams[fr.stream];
       rectangle(fr, box, c0, c1, r0, r1, clipped);
-      if (c0 > c1 || r0 > r1) return 1;
+      if (c0 > c1 || r0 > r1) return RowsLost;
       ready = st.row_cycles[fr.first_row + r1];
       if (clipped && fr.eof_cycle > ready) ready = fr.eof_cycle;
       foreach (load_begin[i]) begin
@@ -1167,7 +1222,13 @@ package tld_model_pkg;
       if (fr.sof_index + 2 < st.sof_cycles.size() && st.sof_cycles[fr.sof_index + 2] < lost) begin
         lost = st.sof_cycles[fr.sof_index + 2];
       end
-      return lost <= ready;
+      if (lost <= ready) return RowsLost;
+
+      // queued when a later load began
+      foreach (load_begin[i]) begin
+        if (load_begin[i] > ready && load_request[i] < lost && load_end[i] - 64 >= lost) return RowsFree;
+      end
+      return RowsHeld;
     endfunction
 
     // verifier: rectangle, cells and stumps of one candidate
@@ -1279,6 +1340,122 @@ package tld_model_pkg;
       end
     endfunction
 
+    // outcomes of a frame whose free candidates were either judged or passed on unverified
+    // Every subset of the free candidates is passed on unverified in turn, in both candidate
+    // orders. Outcomes with the same records and lamps are merged, keeping the range of UNVERIFIED
+    // that they allow. Where two outcomes give the same records but different lamps, or there are
+    // too many free candidates, the frame is made loose instead and 0 is returned.
+    function bit free_outcomes(int s, tld_frame_record fr, tld_record_group group, int free [$],
+                               bit verified [$], bit lost [$], int scores [$]);
+      tld_stream_model st;
+      tld_outcome outcomes [$];
+      st = streams[s];
+      if (free.size() > 6) begin
+        fr.loose = 1;
+        return 0;
+      end
+      for (int mask = 0; mask < (1 << free.size()); mask++) begin
+        bit judged [$];
+        bit passed [$];
+        int count;
+        judged = verified;
+        passed = lost;
+        count = 0;
+        foreach (free[f]) begin
+          if (mask[f]) begin
+            judged[free[f]] = 0;
+            passed[free[f]] = 1;
+            count++;
+          end
+        end
+        for (int order = 0; order < 2; order++) begin
+          tld_outcome outcome;
+          tld_record_group trial;
+          int same;
+          outcome = new();
+          outcome.tracker = new(s);
+          outcome.tracker.copy_from(trackers[s]);
+          for (int n = 0; n < fr.candidates.size(); n++) begin
+            int i;
+            i = (order == 0) ? n : fr.candidates.size() - 1 - n;
+            if (judged[i] || passed[i]) begin
+              outcome.tracker.candidate(fr.candidates[i].box, fr.candidates[i].chain, judged[i],
+                                        scores[i]);
+            end
+          end
+          trial = new();
+          outcome.tracker.frame_update(fr.frame, track_config, track_thresh, trial);
+          outcome.records = trial.records;
+          outcome.freed_ids = trial.freed_ids;
+          outcome.unverified_low = count;
+          outcome.unverified_high = count;
+          outcome.record_key = $sformatf("freed %p", trial.freed_ids);
+          foreach (trial.records[r]) begin
+            outcome.record_key = {outcome.record_key,
+                                  $sformatf(" %0d:%032h", trial.records[r].lamp_id, trial.records[r].data)};
+          end
+          outcome.key = {outcome.record_key, " ", outcome.tracker.state_text()};
+          same = -1;
+          foreach (outcomes[o]) begin
+            if (outcomes[o].key == outcome.key) same = o;
+          end
+          if (same >= 0) begin
+            if (count < outcomes[same].unverified_low) outcomes[same].unverified_low = count;
+            if (count > outcomes[same].unverified_high) outcomes[same].unverified_high = count;
+            continue;
+          end
+          foreach (outcomes[o]) begin
+            if (outcomes[o].record_key == outcome.record_key) begin
+              if (verbose) begin
+                $display("model: stream %0d frame %0d has outcomes that its records cannot tell apart",
+                         s, fr.frame);
+              end
+              fr.loose = 1;
+              return 0;
+            end
+          end
+          outcomes.push_back(outcome);
+        end
+      end
+
+      st.quiet_frames = 0;
+      group.loose = 0;
+      if (outcomes.size() == 1) begin
+        group.records = outcomes[0].records;
+        group.freed_ids = outcomes[0].freed_ids;
+        adopt_outcome(s, outcomes[0]);
+      end else begin
+        group.outcomes = outcomes;
+        group.records = outcomes[0].records;
+        group.freed_ids = outcomes[0].freed_ids;
+        st.unresolved = 1;
+      end
+      groups[s].push_back(group);
+      if (verbose) begin
+        $display("model: stream %0d frame %0d has %0d free candidates and %0d outcomes", s, fr.frame,
+                 free.size(), outcomes.size());
+        foreach (outcomes[o]) begin
+          $display("model:   outcome %0d, UNVERIFIED %0d to %0d more:", o, outcomes[o].unverified_low,
+                   outcomes[o].unverified_high);
+          foreach (outcomes[o].records[r]) $display("model:     %s", record_text(outcomes[o].records[r].data));
+        end
+      end
+      return 1;
+    endfunction
+
+    // take the outcome that the block's records showed
+    function void adopt_outcome(int s, tld_outcome outcome);
+      trackers[s].copy_from(outcome.tracker);
+      unverified += outcome.unverified_low;
+      unverified_spread += outcome.unverified_high - outcome.unverified_low;
+      record_count += outcome.records.size();
+      streams[s].unresolved = 0;
+      if (verbose) begin
+        $display("model: stream %0d takes the outcome with %0d records, UNVERIFIED %0d to %0d more", s,
+                 outcome.records.size(), outcome.unverified_low, outcome.unverified_high);
+      end
+    endfunction
+
     // judge the oldest finished frame of a stream and update its lamps
     function bit process_frame(int s);
       tld_stream_model st;
@@ -1290,10 +1467,11 @@ package tld_model_pkg;
       bit verified [$];
       bit lost [$];
       int scores [$];
+      int free [$];
       bit stalled;
       bit any_rejected;
       st = streams[s];
-      if (st.pending.size() == 0) return 0;
+      if (st.pending.size() == 0 || st.unresolved) return 0;
       fr = st.pending.pop_front();
       group = new();
       group.stream = s;
@@ -1317,7 +1495,10 @@ package tld_model_pkg;
       foreach (fr.candidates[i]) begin
         int score;
         bit pass;
-        if (!stalled && rows_lost(fr, fr.candidates[i].box)) begin
+        rows_state_t rows;
+        rows = stalled ? RowsHeld : rows_state(fr, fr.candidates[i].box);
+        if (rows == RowsFree) free.push_back(i);
+        if (rows == RowsLost) begin
           lost.push_back(1);
           verified.push_back(0);
           scores.push_back(0);
@@ -1346,10 +1527,16 @@ package tld_model_pkg;
         if (pass) verified_count++;
         else rejected_count++;
         if (verbose) begin
-          $display("model: stream %0d frame %0d chain %0d candidate %s strong %0d %s score %0d",
+          $display("model: stream %0d frame %0d chain %0d candidate %s strong %0d %s score %0d%s",
                    s, fr.frame, fr.candidates[i].chain, box_text(fr.candidates[i].box),
-                   fr.candidates[i].strong_count, pass ? "verified" : "rejected", score);
+                   fr.candidates[i].strong_count, pass ? "verified" : "rejected", score,
+                   (rows == RowsFree) ? ", or unverified" : "");
         end
+      end
+
+      // verdicts left free by a cascade load give one group with several outcomes
+      if (free.size() != 0 && !fr.loose && !st.stream_loose) begin
+        if (free_outcomes(s, fr, group, free, verified, lost, scores)) return 1;
       end
 
       // the order of candidates is free, so try two orders
@@ -1443,6 +1630,9 @@ package tld_model_pkg;
     int              fresh_numbers [$];
     int              free_at_start [$];
     bit              skip_records;
+    bit [127:0]      held_records [$];
+    bit              trial;
+    int              trial_errors;
 
     function new(tld_model reference);
       model = reference;
@@ -1451,6 +1641,8 @@ package tld_model_pkg;
       matched = 0;
       current = null;
       skip_records = 0;
+      trial = 0;
+      trial_errors = 0;
       for (int s = 0; s < 2; s++) begin
         offset[s] = 0;
         offset_known[s] = 1;
@@ -1459,6 +1651,10 @@ package tld_model_pkg;
     endfunction
 
     function void fail(string text);
+      if (trial) begin
+        trial_errors++;
+        return;
+      end
       errors++;
       $display("ERROR: lamp records: %s", text);
     endfunction
@@ -1466,6 +1662,7 @@ package tld_model_pkg;
     // forget every expectation, as a core reset does
     function void reset();
       current = null;
+      held_records.delete();
       for (int s = 0; s < 2; s++) begin
         map_lamp[s].delete();
         for (int n = 0; n < ModelLamps; n++) used[s][n] = 0;
@@ -1474,32 +1671,89 @@ package tld_model_pkg;
       end
     endfunction
 
+    // install one outcome of a group and check the held records against it
+    function void replay(tld_record_group group, tld_outcome outcome);
+      group.records = outcome.records;
+      group.freed_ids = outcome.freed_ids;
+      fresh_numbers.delete();
+      current = group;
+      foreach (held_records[i]) match(held_records[i]);
+      current = null;
+      check_group(group);
+    endfunction
+
+    // pick the outcome whose records the block sent, else report against the first
+    function void choose_outcome(tld_record_group group);
+      int saved_map [int];
+      bit saved_used [ModelLamps];
+      int saved_matched;
+      int chosen;
+      saved_map = map_lamp[group.stream];
+      saved_used = used[group.stream];
+      saved_matched = matched;
+      chosen = -1;
+      foreach (group.outcomes[v]) begin
+        trial = 1;
+        trial_errors = 0;
+        replay(group, group.outcomes[v]);
+        trial = 0;
+        map_lamp[group.stream] = saved_map;
+        used[group.stream] = saved_used;
+        matched = saved_matched;
+        if (trial_errors == 0) begin
+          chosen = v;
+          break;
+        end
+      end
+      if (chosen < 0) begin
+        $display("bench: stream %0d frame %0d matches none of the %0d outcomes that a cascade load left free",
+                 group.stream, group.frame, group.outcomes.size());
+        chosen = 0;
+      end else begin
+        $display("bench: stream %0d frame %0d matches outcome %0d of the %0d that a cascade load left free",
+                 group.stream, group.frame, chosen, group.outcomes.size());
+      end
+      replay(group, group.outcomes[chosen]);
+      model.adopt_outcome(group.stream, group.outcomes[chosen]);
+      group.outcomes.delete();
+      held_records.delete();
+    endfunction
+
+    // missing records and new lamp numbers of a finished group
+    function void check_group(tld_record_group group);
+      int lowest [$];
+      foreach (group.records[i]) begin
+        if (!group.records[i].matched) begin
+          fail($sformatf("missing record of stream %0d frame %0d: %s", group.stream,
+                         group.frame, record_text(group.records[i].data)));
+        end
+      end
+      for (int n = 0; n < ModelLamps && lowest.size() < fresh_numbers.size(); n++) begin
+        if (!(n inside {free_at_start})) continue;
+        lowest.push_back(n);
+      end
+      fresh_numbers.sort();
+      foreach (fresh_numbers[i]) begin
+        if (fresh_numbers[i] != lowest[i]) begin
+          fail($sformatf("stream %0d frame %0d: new lamps took numbers %p, not the lowest free %p",
+                         group.stream, group.frame, fresh_numbers, lowest));
+          break;
+        end
+      end
+    endfunction
+
     // check a finished group and release the lamps it freed
     function void close_group();
       tld_record_group group;
-      int lowest [$];
       if (current == null) return;
       group = current;
       current = null;
+      if (group.outcomes.size() != 0) begin
+        choose_outcome(group);
+      end else if (!group.loose) begin
+        check_group(group);
+      end
       if (!group.loose) begin
-        foreach (group.records[i]) begin
-          if (!group.records[i].matched) begin
-            fail($sformatf("missing record of stream %0d frame %0d: %s", group.stream,
-                           group.frame, record_text(group.records[i].data)));
-          end
-        end
-        for (int n = 0; n < ModelLamps && lowest.size() < fresh_numbers.size(); n++) begin
-          if (!(n inside {free_at_start})) continue;
-          lowest.push_back(n);
-        end
-        fresh_numbers.sort();
-        foreach (fresh_numbers[i]) begin
-          if (fresh_numbers[i] != lowest[i]) begin
-            fail($sformatf("stream %0d frame %0d: new lamps took numbers %p, not the lowest free %p",
-                           group.stream, group.frame, fresh_numbers, lowest));
-            break;
-          end
-        end
         foreach (group.freed_ids[i]) begin
           if (map_lamp[group.stream].exists(group.freed_ids[i])) begin
             used[group.stream][map_lamp[group.stream][group.freed_ids[i]]] = 0;
@@ -1515,7 +1769,7 @@ package tld_model_pkg;
     // drop groups that the model expects with no record
     function void skip_empty(int s);
       while (model.groups[s].size() != 0 && model.groups[s][0].records.size() == 0 &&
-             !model.groups[s][0].loose) begin
+             !model.groups[s][0].loose && model.groups[s][0].outcomes.size() == 0) begin
         tld_record_group group;
         group = model.groups[s].pop_front();
         if (group.frame_unknown) offset_known[s] = 0;
@@ -1526,6 +1780,26 @@ package tld_model_pkg;
           end
         end
       end
+    endfunction
+
+    // a group with outcomes of which the block sent no record takes one that has none
+    function bit take_empty_outcome(tld_record_group group);
+      foreach (group.outcomes[v]) begin
+        if (group.outcomes[v].records.size() == 0) begin
+          $display("bench: stream %0d frame %0d sent no record, as outcome %0d of the %0d that a cascade load left free",
+                   group.stream, group.frame, v, group.outcomes.size());
+          model.adopt_outcome(group.stream, group.outcomes[v]);
+          foreach (group.outcomes[v].freed_ids[i]) begin
+            if (map_lamp[group.stream].exists(group.outcomes[v].freed_ids[i])) begin
+              used[group.stream][map_lamp[group.stream][group.outcomes[v].freed_ids[i]]] = 0;
+              map_lamp[group.stream].delete(group.outcomes[v].freed_ids[i]);
+            end
+          end
+          group.outcomes.delete();
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     function void open_group(int s, int frame);
@@ -1565,11 +1839,20 @@ package tld_model_pkg;
           for (int n = 0; n < ModelLamps; n++) used[s][n] = 0;
           continue;
         end
+        if (group.outcomes.size() != 0 && take_empty_outcome(group)) begin
+          void'(model.groups[s].pop_front());
+          continue;
+        end
         fail($sformatf("stream %0d frame %0d: got no record, %0d expected (next record is of frame %0d)",
                        s, (group.frame + offset[s]) & 16'hFFFF, group.records.size(), frame));
+        if (group.outcomes.size() != 0) begin
+          model.adopt_outcome(s, group.outcomes[0]);
+          group.outcomes.delete();
+        end
         void'(model.groups[s].pop_front());
       end
       current = model.groups[s].pop_front();
+      held_records.delete();
       current_stream = s;
       last_lamp = -1;
       fresh_numbers.delete();
@@ -1584,16 +1867,10 @@ package tld_model_pkg;
       int s;
       int frame;
       int lamp;
-      model_box_t box;
-      int found;
       received++;
       s = data[127];
       frame = data[120:105];
       lamp = data[126:121];
-      box.x_min = data[104:93];
-      box.x_max = data[92:81];
-      box.y_min = data[80:69];
-      box.y_max = data[68:57];
       if (data[11:0] != 0) fail($sformatf("reserved bits set: %s", record_text(data)));
       if (current == null || current_stream != s ||
           ((current.frame + offset[s]) & 16'hFFFF) != frame) begin
@@ -1606,6 +1883,25 @@ package tld_model_pkg;
       end
       last_lamp = lamp;
       if (current.loose) return;
+      if (current.outcomes.size() != 0) begin
+        held_records.push_back(data);
+        return;
+      end
+      match(data);
+    endfunction
+
+    // compare one record with the open group
+    function void match(bit [127:0] data);
+      int s;
+      int lamp;
+      model_box_t box;
+      int found;
+      s = data[127];
+      lamp = data[126:121];
+      box.x_min = data[104:93];
+      box.x_max = data[92:81];
+      box.y_min = data[80:69];
+      box.y_max = data[68:57];
       found = -1;
       foreach (current.records[i]) begin
         if (!current.records[i].matched && box_equal(current.records[i].box, box)) begin
@@ -1615,8 +1911,10 @@ package tld_model_pkg;
       end
       if (found < 0) begin
         fail($sformatf("unexpected record: %s", record_text(data)));
-        foreach (current.records[i]) begin
-          if (!current.records[i].matched) $display("       expected: %s", record_text(current.records[i].data));
+        if (!trial) begin
+          foreach (current.records[i]) begin
+            if (!current.records[i].matched) $display("       expected: %s", record_text(current.records[i].data));
+          end
         end
         return;
       end
@@ -1664,6 +1962,17 @@ package tld_model_pkg;
       end
     endfunction
 
+    // fewest records that a group can still bring
+    function int least_records(tld_record_group group, int received_so_far);
+      int least;
+      least = group.records.size();
+      foreach (group.outcomes[v]) begin
+        if (group.outcomes[v].records.size() < least) least = group.outcomes[v].records.size();
+      end
+      least -= received_so_far;
+      return (least < 0) ? 0 : least;
+    endfunction
+
     // every expected group must have been received
     function int outstanding();
       int count;
@@ -1673,31 +1982,58 @@ package tld_model_pkg;
         end
       end
       if (current != null && !current.loose) begin
-        foreach (current.records[i]) if (!current.records[i].matched) count++;
+        if (current.outcomes.size() != 0) begin
+          count += least_records(current, held_records.size());
+        end else begin
+          foreach (current.records[i]) if (!current.records[i].matched) count++;
+        end
       end
       for (int s = 0; s < 2; s++) begin
         foreach (model.groups[s][g]) begin
-          if (!model.groups[s][g].loose) count += model.groups[s][g].records.size();
+          if (!model.groups[s][g].loose) count += least_records(model.groups[s][g], 0);
         end
       end
       return count;
     endfunction
 
+    // decide the groups with outcomes once their records have had time to arrive; returns 1 if
+    // it decided one, since the frames behind it can then be judged
+    function bit settle();
+      bit decided;
+      decided = 0;
+      if (current != null && current.outcomes.size() != 0) begin
+        close_group();
+        decided = 1;
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (model.groups[s].size() != 0 && model.groups[s][0].outcomes.size() != 0 &&
+            take_empty_outcome(model.groups[s][0])) begin
+          void'(model.groups[s].pop_front());
+          decided = 1;
+        end
+      end
+      return decided;
+    endfunction
+
     function void finish();
       close_group();
       for (int s = 0; s < 2; s++) begin
-        while (model.process_frame(s)) begin
-        end
-        skip_empty(s);
-        while (model.groups[s].size() != 0) begin
+        forever begin
           tld_record_group group;
+          while (model.process_frame(s)) begin
+          end
+          skip_empty(s);
+          if (model.groups[s].size() == 0) break;
           group = model.groups[s].pop_front();
+          if (group.outcomes.size() != 0) begin
+            if (take_empty_outcome(group)) continue;
+            model.adopt_outcome(s, group.outcomes[0]);
+          end
           if (!group.loose) begin
             foreach (group.records[i]) begin
               fail($sformatf("record never sent: %s", record_text(group.records[i].data)));
             end
           end
-          skip_empty(s);
         end
       end
     endfunction
