@@ -38,6 +38,15 @@ switch $kind {
     lappend expected "FAIL: shapes on reserved M6 and M7 tracks" \
       [format "VDD M6 (%.3f %.3f)" [microns $x1] [microns [expr {$centre - $half}]]]
 
+    # Lay a second stripe beside that track, half the layer's spacing clear of a wire on it
+    set x2 [expr {$x1 + 4 * $dbu}]
+    set bottom [expr {$centre + $half + [$layer getSpacing] / 2}]
+    odb::dbSBox_create $swire $layer $x2 $bottom [expr {$x2 + 2 * $dbu}] [expr {$bottom + 2 * $half}] STRIPE
+    puts [format "fault: VDD stripe %.3f um beside the reserved M6 track at %.3f um" \
+      [microns [expr {$bottom - $centre - $half}]] [microns $centre]]
+    lappend expected "FAIL: trunk and grid shapes within spacing of reserved M6 and M7 tracks" \
+      [format "VDD M6 (%.3f %.3f)" [microns $x2] [microns $bottom]]
+
     # Append 5 um of M4 to the first routed trunk net, well away from its pins
     set rule [$block findNonDefaultRule trunk]
     set trunk ""

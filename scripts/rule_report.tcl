@@ -17,8 +17,8 @@ set kept 1000
 # which means a via or a segment of at most 0.5 um that lies within 0.5 um of a pin shape.
 set pin_access [expr {round(0.5 * $dbu)}]
 
-set counts [dict create reserved 0 trunk 0 padding 0]
-set offenders [dict create reserved {} trunk {} padding {}]
+set counts [dict create reserved 0 spacing 0 trunk 0 padding 0]
+set offenders [dict create reserved {} spacing {} trunk {} padding {}]
 proc offend {kind text} {
   global counts offenders kept
   dict incr counts $kind
@@ -88,6 +88,55 @@ proc check_reserved {net layer x1 y1 x2 y2} {
   set centre [reserved_hit $layer $x1 $y1 $x2 $y2]
   if {$centre != ""} {
     offend reserved "[$net getName] [box_text $layer $x1 $y1 $x2 $y2] on the track at [format %.3f [microns $centre]] um"
+  }
+}
+
+# Spacing that a shape of this width and run length needs from another wire on a layer
+# The wider of the two sets the entry of the spacing table, and a wire on a reserved track
+# has the least width.
+proc table_spacing {layer width length} {
+  set spacing [$layer getSpacing]
+  if {[$layer hasV55SpacingRules]} {
+    set spacing [expr {max($spacing, [$layer findV55Spacing [expr {max($width, [$layer getWidth])}] $length])}]
+  }
+  return $spacing
+}
+
+# Return {centre gap} for a reserved track that a shape does not touch but comes nearer to
+# than the spacing, or an empty list
+proc reserved_near {layer x1 y1 x2 y2} {
+  global reserved tech
+  if {![dict exists $reserved $layer]} {
+    return {}
+  }
+  lassign [dict get $reserved $layer] horizontal half centres
+  set low [expr {$horizontal ? $y1 : $x1}]
+  set high [expr {$horizontal ? $y2 : $x2}]
+  set width [expr {min($x2 - $x1, $y2 - $y1)}]
+  set length [expr {$horizontal ? $x2 - $x1 : $y2 - $y1}]
+  set spacing [table_spacing [$tech findLayer $layer] $width $length]
+  set index [lsearch -sorted -integer -bisect $centres [expr {$high + $half + $spacing - 1}]]
+  for {} {$index >= 0} {incr index -1} {
+    set centre [lindex $centres $index]
+    if {$centre + $half + $spacing <= $low} {
+      break
+    }
+    if {$centre + $half <= $low} {
+      return [list $centre [expr {$low - $centre - $half}]]
+    }
+    if {$centre - $half >= $high} {
+      return [list $centre [expr {$centre - $half - $high}]]
+    }
+  }
+  return {}
+}
+
+proc check_near {net layer x1 y1 x2 y2} {
+  set near [reserved_near $layer $x1 $y1 $x2 $y2]
+  if {$near != {}} {
+    lassign $near centre gap
+    offend spacing [format "%s %s %.3f um from the track at %.3f um" [$net getName] \
+      [box_text $layer $x1 $y1 $x2 $y2] [microns $gap] [microns $centre]]
   }
 }
 
@@ -165,6 +214,9 @@ foreach net [$block getNets] {
       continue
     }
     incr trunk_shapes
+    foreach piece $pieces {
+      check_near $net {*}$piece
+    }
 
     # Check trunk shapes off the trunk layers
     set low_layers {}
@@ -198,7 +250,9 @@ puts "rules: $routed routed nets, $trunk_shapes trunk shapes walked"
 
 # Walk the special wires, the power grid included
 set special 0
+set grid_shapes 0
 foreach net [$block getNets] {
+  set grid [expr {[lsearch {POWER GROUND} [$net getSigType]] >= 0}]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       incr special
@@ -214,10 +268,16 @@ foreach net [$block getNets] {
       foreach piece $pieces {
         check_reserved $net {*}$piece
       }
+      if {$grid} {
+        incr grid_shapes
+        foreach piece $pieces {
+          check_near $net {*}$piece
+        }
+      }
     }
   }
 }
-puts "rules: $special special shapes walked"
+puts "rules: $special special shapes walked, $grid_shapes of them on the supply nets"
 
 # Group the cells by row
 # Fill and decap cells are left out and count as empty space, because filling only closes
@@ -286,13 +346,14 @@ puts "rules: $listed listed cells in [dict size $row_cells] rows"
 # Report the counts
 set labels [dict create \
   reserved "shapes on reserved M6 and M7 tracks" \
+  spacing  "trunk and grid shapes within spacing of reserved M6 and M7 tracks" \
   trunk    "trunk shapes off M6 and M7 beyond pin via stacks" \
   padding  "sides of listed cells without a free site"]
 set report [open $report_file w]
 puts $report "Rule report for $database"
 puts $report "trunk nets [llength $trunk_nets], listed cells $listed"
 set failed 0
-foreach kind {reserved trunk padding} {
+foreach kind {reserved spacing trunk padding} {
   set count [dict get $counts $kind]
   set line "[dict get $labels $kind]: $count"
   if {$count > 0} {
@@ -319,6 +380,9 @@ if {$routed == 0} {
 if {[llength $trunk_nets] == 0} {
   error "rules: no trunk nets (signal type CLOCK with rule trunk) in $database"
 }
+if {$grid_shapes == 0} {
+  error "rules: no supply special wires in $database"
+}
 if {$failed > 0} {
-  error "rules: $failed of 3 counts are not zero"
+  error "rules: $failed of [dict size $counts] counts are not zero"
 }
