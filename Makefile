@@ -66,8 +66,8 @@ kit: $(KIT)/kit.done
 
 FLOORPLAN_SCRIPTS := $(addprefix flow/,settings.tcl rules.tcl macros.tcl pins.tcl power.tcl scan.tcl floorplan.tcl)
 PLACE_SCRIPTS     := $(addprefix flow/,settings.tcl rules.tcl scan.tcl timing.tcl place.tcl)
-CTS_SCRIPTS       := $(addprefix flow/,settings.tcl rules.tcl trunk.tcl timing.tcl cts.tcl) $(FLOW_HOOKS)
-ROUTE_SCRIPTS     := $(addprefix flow/,settings.tcl rules.tcl timing.tcl route.tcl) $(FLOW_HOOKS)
+CTS_SCRIPTS       := $(addprefix flow/,settings.tcl rules.tcl trunk.tcl leaves.tcl timing.tcl cts.tcl) $(FLOW_HOOKS)
+ROUTE_SCRIPTS     := $(addprefix flow/,settings.tcl rules.tcl trunk.tcl timing.tcl route.tcl) $(FLOW_HOOKS)
 
 $(BUILD)/floorplan.sum: FORCE $(NETLIST) | $(KIT)/kit.done
 	$(call stamp,$(NETLIST) $(FLOORPLAN_SCRIPTS) $(KIT)/inputs.sum,CHAINS=$(CHAINS))

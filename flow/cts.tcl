@@ -3,52 +3,51 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/rules.tcl
 source $flow_dir/trunk.tcl
+source $flow_dir/leaves.tcl
 
 load_design placed
 read_sdc $::env(FLOW_SDC)
 source $flow_dir/timing.tcl
 apply_padding_rule
 
-# Build the trunk and hang every sink of clk on its nearest tap
-set sinks [build_trunk]
-assign_sinks_to_taps $sinks
+# Split the clock gates by location, so each drives one compact group of registers
+split_gates 8 15.0
+
+# Give the free registers leaf buffers of the size of a gate's group, then build the trunk
+# to taps among the gates, leaf buffers and banks
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+set tap_sinks [add_leaf_buffers [clock_sinks $clock_net] 12 15.0]
+build_trunk $tap_sinks
+add_branch_buffers $tap_nets 12 25.0
 
 # Legalize the trunk buffers beside the placed cells, then fix them
 # A trunk buffer moves at most a few sites here, which changes its branch by well under a
 # picosecond.
 detailed_placement
-foreach inst $trunk_buffers {
+foreach inst [concat $trunk_buffers $leaf_cells] {
   $inst setPlacementStatus FIRM
 }
 
 # Hold the trunk to its layers and rule, and keep repair off it
 apply_trunk_rule $trunk_nets
-foreach inst $trunk_buffers {
+foreach inst [concat $trunk_buffers $leaf_cells] {
   $inst setDoNotTouch 1
 }
 foreach net $trunk_nets {
   $net setDoNotTouch 1
 }
 
-# Build the trees behind the clock gates first, so that the trees below the taps see
-# their delay when they are balanced
+# Build the small tree of reg_clk
+# The taps of clk drive their branch buffers directly, so the tree builder has nothing to
+# do below them.
 set leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set gated_nets [gated_clock_nets]
-puts "clock: [llength $gated_nets] gated nets for the tree builder"
-clock_tree_synthesis -clk_nets $gated_nets -buf_list $leaf_buffers -sink_clustering_size 64 -sink_clustering_max_diameter 100 {*}$tree_options
-
-# Build the leaf clusters below the taps, and the small tree of reg_clk
 set register_clock_net [[[ord::get_db_block] findBTerm reg_clk] getNet]
-set tree_nets [concat [lmap net $tap_nets {$net getName}] [list [$register_clock_net getName]]]
-puts "clock: [llength $tap_nets] tap nets and reg_clk for the tree builder"
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $leaf_buffers {*}$tree_options
+clock_tree_synthesis -clk_nets [list [$register_clock_net getName]] -buf_list $leaf_buffers {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # Delay the early taps to the latest one
 set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -placement
-set delay_step 15.0
-balance_taps $delay_step
+balance_taps 20.0 30.0 3 -placement 0.7
 
 # Legalize the delay buffers and keep repair off them
 detailed_placement

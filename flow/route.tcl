@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/rules.tcl
+source $flow_dir/trunk.tcl
 
 load_design_corners cts
 set ::clock_tree_built 1
@@ -17,10 +18,16 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_iterations 30 -congestion_report_file $results/route_congestion.rpt
 save_stage groute
 
-# Repair setup in the functional mode and hold in both
+# Finish the padding of the taps with the wires of the global routes
 global_route -start_incremental
-estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
+balance_taps 20.0 30.0 4 -global_routing 1.0
+foreach inst $delay_buffers {
+  $inst setDoNotTouch 1
+}
+
+# Repair setup in the functional mode and hold in both
+estimate_parasitics -global_routing
 repair_timing -setup -max_utilization 85
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -max_utilization 85

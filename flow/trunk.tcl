@@ -9,7 +9,10 @@ set half_master        BUFx24_ASAP7_75t_SL
 set column_master      BUFx16f_ASAP7_75t_SL
 set tap_master         BUFx24_ASAP7_75t_SL
 set repeater_spacing   100.0
-set tap_rows           {-33.0 -11.0 11.0 33.0}
+set taps_per_column    4
+set tap_group_span     60.0
+set tap_load           50
+set heavy_column_master BUFx24_ASAP7_75t_SL
 
 set trunk_nets    {}
 set trunk_buffers {}
@@ -50,10 +53,12 @@ proc trunk_buffer {name x y input_net {master_name ""}} {
 }
 
 # Run from one point to another, vertical first, with repeaters at most repeater_spacing apart
-proc trunk_segment {name x1 y1 x2 y2 net {last_master ""}} {
+proc trunk_segment {name x1 y1 x2 y2 net {last_master ""} {stages 0}} {
   global repeater_spacing trunk_nets
   set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-  set stages [expr {max(1, int(ceil($length / $repeater_spacing)))}]
+  if {$stages == 0} {
+    set stages [expr {max(1, int(ceil($length / $repeater_spacing)))}]
+  }
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set along [expr {$length * $stage / $stages}]
     if {$along <= abs($y2 - $y1)} {
@@ -94,10 +99,13 @@ proc logic_band {} {
 # Lay the trunk from the clock pin to the centre of the band, then split it evenly
 # Every tap sees the same buffers and nearly the same wire from the pin: the root runs up the
 # first south channel and along the band to its centre, one stage reaches the middle of each
-# half, each of those drives eight column buffers across its half, and each column buffer
-# drives four taps in a column across the band.
-proc build_trunk {} {
-  global tap_rows trunk_nets tap_nets taps half_master column_master tap_master
+# half, and each of those drives eight column buffers across its half. Each column buffer
+# drives the taps of its column, which stand where its sinks are: the sinks of the column
+# are split into compact groups of nearly equal count, and each group gets a tap at its
+# centre, which drives the group directly. Sinks in the channels between the banks are
+# then as near their tap as those in the band.
+proc build_trunk {sinks} {
+  global taps_per_column tap_group_span tap_load heavy_column_master trunk_nets tap_nets taps half_master column_master tap_master
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set core_left [microns [$core xMin]]
@@ -111,9 +119,10 @@ proc build_trunk {} {
   set clock_net [[$block findBTerm clk] getNet]
   set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
   set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-  set sinks [clock_sinks $clock_net]
   foreach iterm $sinks {
-    $iterm disconnect
+    if {[$iterm getNet] != "NULL"} {
+      $iterm disconnect
+    }
   }
   set entry_y [expr {$core_bottom + 1.0}]
   lappend trunk_nets $clock_net
@@ -123,7 +132,15 @@ proc build_trunk {} {
   set centre_x [expr {$core_left + $core_width / 2.0}]
   set net [trunk_segment root $pin_x $entry_y $centre_x $band_middle $net]
 
-  # Reach the middle of each half, then the four columns of that half and their two taps
+  # Sort the sinks into the 16 columns
+  set column_width [expr {$core_width / 16.0}]
+  set column_sinks [lrepeat 16 {}]
+  foreach point [sink_points $sinks] {
+    set column [expr {min(15, max(0, int(([lindex $point 0] - $core_left) / $column_width)))}]
+    lset column_sinks $column [concat [lindex $column_sinks $column] [list $point]]
+  }
+
+  # Reach the middle of each half, then the eight columns of that half and their taps
   set index 0
   foreach half {-1 1} {
     set half_x [expr {$centre_x + $half * $core_width / 4.0}]
@@ -131,14 +148,21 @@ proc build_trunk {} {
     lappend trunk_nets $half_net
     foreach column {-7 -5 -3 -1 1 3 5 7} {
       set column_x [expr {$half_x + $column * $core_width / 32.0}]
-      set column_net [trunk_buffer column_$index $column_x $band_middle $half_net $column_master]
+      set points [lindex $column_sinks $index]
+      set group_size [expr {max(1, min($tap_load, int(ceil([llength $points] / double($taps_per_column)))))}]
+      set groups [split_points $points $group_size $tap_group_span]
+      set master [expr {[llength $groups] > $taps_per_column ? $heavy_column_master : $column_master}]
+      set column_net [trunk_buffer column_$index $column_x $band_middle $half_net $master]
       lappend trunk_nets $column_net
       set row 0
-      foreach offset $tap_rows {
-        set tap_y [expr {$band_middle + $offset}]
-        set tap_net [trunk_buffer tap_${index}_$row $column_x $tap_y $column_net $tap_master]
+      foreach group $groups {
+        lassign [centre_of $group] tap_x tap_y
+        set tap_net [trunk_buffer tap_${index}_$row $tap_x $tap_y $column_net $tap_master]
+        foreach point $group {
+          [lindex $point 2] connect $tap_net
+        }
         lappend tap_nets $tap_net
-        lappend taps [list $column_x $tap_y $tap_net]
+        lappend taps [list $tap_x $tap_y $tap_net]
         incr row
       }
       incr index
@@ -147,8 +171,12 @@ proc build_trunk {} {
 
   # The tap outputs belong to the leaf clusters, not the trunk
   set trunk_nets [lsort -unique $trunk_nets]
-  puts "clock: [llength $taps] taps, [llength $::trunk_buffers] trunk buffers, band [format %.2f $band_bottom] to [format %.2f $band_top] um"
-  return $sinks
+  puts "clock: [llength $taps] taps, [llength $::trunk_buffers] trunk buffers, [llength $sinks] sinks, band [format %.2f $band_bottom] to [format %.2f $band_top] um"
+}
+
+# Sink pins as points {x y iterm}
+proc sink_points {sinks} {
+  return [lmap iterm $sinks {pin_point $iterm}]
 }
 
 # Clock pins on the core clock net, the port aside
@@ -160,66 +188,6 @@ proc clock_sinks {net} {
     }
   }
   return $sinks
-}
-
-# Hang each sink on a near tap, with the same number of sinks on every tap
-# Dense logic such as the merge tables would otherwise load its nearest taps with three
-# times the mean, and their deeper leaf trees would set the insertion delay and the skew.
-# Sink and tap pairs are taken nearest first, and a tap takes no more once it is full.
-set tap_choices 64
-
-proc assign_sinks_to_taps {loads} {
-  global taps tap_choices
-  set capacity [expr {int(ceil(1.10 * [llength $loads] / [llength $taps]))}]
-  set pairs {}
-  set index 0
-  foreach iterm $loads {
-    set box [[$iterm getInst] getBBox]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set distances {}
-    set tap_index 0
-    foreach tap $taps {
-      lappend distances [list [expr {abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y)}] $tap_index]
-      incr tap_index
-    }
-    foreach choice [lrange [lsort -real -index 0 $distances] 0 [expr {$tap_choices - 1}]] {
-      lappend pairs [list [lindex $choice 0] $index [lindex $choice 1]]
-    }
-    incr index
-  }
-  set count [lrepeat [llength $taps] 0]
-  set assigned [lrepeat [llength $loads] -1]
-  foreach pair [lsort -real -index 0 $pairs] {
-    lassign $pair distance sink tap
-    if {[lindex $assigned $sink] < 0 && [lindex $count $tap] < $capacity} {
-      lset assigned $sink $tap
-      lset count $tap [expr {[lindex $count $tap] + 1}]
-    }
-  }
-
-  # Give a sink whose near taps are all full to the emptiest tap
-  set spilled 0
-  foreach iterm $loads tap $assigned {
-    if {$tap < 0} {
-      set tap [lsearch -exact $count [tcl::mathfunc::min {*}$count]]
-      lset count $tap [expr {[lindex $count $tap] + 1}]
-      incr spilled
-    }
-    $iterm connect [lindex $taps $tap 2]
-  }
-  puts "clock: [llength $loads] sinks hung on [llength $taps] taps, at most $capacity each, $spilled beyond the near taps"
-}
-
-# Outputs of the clock gates
-proc gated_clock_nets {} {
-  set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend nets [[$inst findITerm GCLK] getNet]
-    }
-  }
-  return [lmap net [lsort -unique $nets] {$net getName}]
 }
 
 # Mean clock arrival below each tap, in ps, from the registers' clock pins
@@ -276,55 +244,134 @@ proc tap_arrivals {} {
 }
 
 # Delay the early taps so that the registers of every tap see the same mean arrival
-# The tree builder balances each tap's own tree, padding free registers up to those behind
-# clock gates, but taps without clock gates stay early. Means are matched rather than the
-# latest registers, because the port budgets count from the mean arrival, and the port
-# flops, far from their taps, are the latest registers of theirs. Each early tap gets delay buffers
-# at its output, ahead of its leaf tree, one for each step of delay that it lacks, as the
-# tree builder pads a branch. They belong to the leaf cluster, so the trunk itself stays
-# the same for every tap. The last one is as strong as a tap, since it drives the leaf tree.
+# Taps differ in load and wire, so their registers' mean arrivals differ. Means are matched
+# rather than the latest registers, because the port budgets count from the mean arrival.
+# Each early tap gets delay buffers at its output, ahead of its leaf tree, as the tree
+# builder pads a branch. They belong to the leaf cluster, so the trunk itself stays the same
+# for every tap. The last one is as strong as a tap, since it drives the leaf tree, so the
+# first stage of a tap takes longer than a step. The taps are timed again after each round,
+# and later rounds add stages in front, towards the latest tap's mean as it was at first.
 set delay_master BUFx2_ASAP7_75t_SL
 
 set delay_buffers {}
 
-proc balance_taps {step} {
-  global delay_master tap_master
-  set latest [tap_arrivals]
-  set target [tcl::mathfunc::max {*}[dict values $latest]]
+proc new_delay_buffer {master name input output x y orient} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $delay_master]
-  set last_master [[ord::get_db] findMaster $tap_master]
-  set added 0
-  dict for {tap arrival} $latest {
-    set stages [expr {int(floor(($target - $arrival) / $step + 0.5))}]
-    if {$stages < 1} {
-      continue
-    }
-    set tap_inst [$block findInst $tap]
-    set output [$tap_inst findITerm Y]
-    set leaf_net [$output getNet]
-    lassign [$tap_inst getLocation] x y
-    $tap_inst setDoNotTouch 0
-    $output disconnect
-    set net [odb::dbNet_create $block ${tap}_delayed]
-    $output connect $net
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set name [string map {clk_trunk_tap_ clk_tap_delay_} $tap]_$stage
-      set inst [odb::dbInst_create $block [expr {$stage == $stages - 1 ? $last_master : $master}] $name]
-      set next [expr {$stage == $stages - 1 ? $leaf_net : [odb::dbNet_create $block ${name}_out]}]
-      $inst setOrient [$tap_inst getOrient]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      [$inst findITerm A] connect $net
-      [$inst findITerm Y] connect $next
-      [$inst findITerm VDD] connect [$block findNet VDD]
-      [$inst findITerm VSS] connect [$block findNet VSS]
-      lappend ::delay_buffers $inst
-      set net $next
-      incr added
-    }
-    $tap_inst setDoNotTouch 1
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  lappend ::delay_buffers $inst
+}
+
+# Put stages at the output of a tap, in front of any that it has
+proc pad_tap {tap stages} {
+  global delay_master tap_master
+  set block [ord::get_db_block]
+  set tap_inst [$block findInst $tap]
+  set output [$tap_inst findITerm Y]
+  set next_net [$output getNet]
+  lassign [$tap_inst getLocation] x y
+  set orient [$tap_inst getOrient]
+  set base [string map {clk_trunk_tap_ clk_tap_delay_} $tap]
+  set first [expr {[llength [get_cells -quiet "${base}_*"]] == 0}]
+  set round 0
+  while {[llength [get_cells -quiet "${base}_${round}_*"]] > 0} {
+    incr round
   }
-  puts "clock: taps from [format %.1f [tcl::mathfunc::min {*}[dict values $latest]]] to [format %.1f $target] ps, $added delay buffers of $step ps added"
+  set prefix ${base}_$round
+  $tap_inst setDoNotTouch 0
+  $output disconnect
+  set net [odb::dbNet_create $block ${prefix}_in]
+  $output connect $net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set last [expr {$stage == $stages - 1}]
+    set master [[ord::get_db] findMaster [expr {$last && $first ? $tap_master : $delay_master}]]
+    set output_net [expr {$last ? $next_net : [odb::dbNet_create $block ${prefix}_${stage}_out]}]
+    new_delay_buffer $master ${prefix}_$stage $net $output_net $x $y $orient
+    set net $output_net
+  }
+  $tap_inst setDoNotTouch 1
+}
+
+# Give a tap the next weaker buffer, if it has one
+set weaker_taps {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+
+proc slow_tap {tap} {
+  global weaker_taps
+  set inst [[ord::get_db_block] findInst $tap]
+  set index [lsearch -exact $weaker_taps [[$inst getMaster] getName]]
+  if {$index < 0 || $index == [llength $weaker_taps] - 1} {
+    return 0
+  }
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster [lindex $weaker_taps [expr {$index + 1}]]]
+  $inst setDoNotTouch 1
+  return 1
+}
+
+# Delay of the buffers already at a tap's output, from the tap to the leaf tree
+proc tap_padding {tap} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $tap]
+  set start [get_property [get_pins $tap/Y] arrival_max_rise]
+  while {1} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match clk_tap_delay_* [[lindex $loads 0] getName]]} {
+      break
+    }
+    set inst [lindex $loads 0]
+  }
+  return [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] - $start}]
+}
+
+# Pad the taps towards the latest tap's mean, with wires from the placement or from global
+# routing. Routing shortens wires below their placement estimate but not the delay buffers,
+# so at the tree stage a tap gets only a share of what it lacks there, and the rest after
+# global routing, when the wires are known.
+proc balance_taps {step first_step rounds parasitics share} {
+  estimate_parasitics $parasitics
+  set means [tap_arrivals]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  puts "clock: tap means from [format %.1f [tcl::mathfunc::min {*}[dict values $means]]] to [format %.1f $target] ps"
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set round_added 0
+    dict for {tap arrival} $means {
+      set padding [tap_padding $tap]
+      set lacking [expr {$share * ($target - ($arrival - $padding)) - $padding}]
+      if {$padding > 0} {
+        set stages [expr {int(floor($lacking / $step))}]
+      } else {
+        set stages [expr {$lacking < $first_step ? 0 : 1 + int(floor(($lacking - $first_step) / $step))}]
+      }
+
+      # Slow a tap that lacks less than a whole first stage with a weaker tap buffer
+      # Stages are only added, never taken off, so each round stops short of the target.
+      if {$stages == 0 && $padding == 0 && $lacking >= $step / 2.0 && [slow_tap $tap]} {
+        incr round_added
+      }
+      if {$stages >= 1} {
+        pad_tap $tap $stages
+        incr round_added $stages
+      }
+    }
+    estimate_parasitics $parasitics
+    set means [tap_arrivals]
+    puts "clock: round $round, $round_added delay buffers, tap means from [format %.1f [tcl::mathfunc::min {*}[dict values $means]]] to [format %.1f [tcl::mathfunc::max {*}[dict values $means]]] ps"
+    incr added $round_added
+    if {$round_added == 0} {
+      break
+    }
+  }
   return $added
 }

@@ -4,9 +4,19 @@ source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/rules.tcl
 
 set stages 8
-set stage_spacing 100.0
-set buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-             BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set spans {50.0 75.0 100.0 150.0 200.0 250.0}
+set cells {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+           BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
+# One chain for each cell and span
+set buffers {}
+set chain_spans {}
+foreach span $spans {
+  foreach cell $cells {
+    lappend buffers $cell
+    lappend chain_spans $span
+  }
+}
 set trunk_folder $results/trunk
 file mkdir $trunk_folder
 
@@ -32,15 +42,17 @@ read_views
 read_timing_views slow
 read_verilog $trunk_folder/trunk_chains.v
 link_design trunk_chains
-set die_width [expr {$stage_spacing * ($stages + 1)}]
-initialize_floorplan -site $site_name -die_area [list 0 0 $die_width 80] -core_area [list 2.16 2.16 [expr {$die_width - 2.16}] 77.76]
+set die_width [expr {[tcl::mathfunc::max {*}$spans] * ($stages + 1)}]
+set die_height [expr {10.8 * ([llength $buffers] + 1)}]
+initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 2.16 2.16 [expr {$die_width - 2.16}] [expr {$die_height - 2.16}]]
 
-# Place the buffers of each chain 100 um apart
+# Place the buffers of each chain one span apart
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach buffer $buffers index [lsearch -all $buffers *] {
+foreach buffer $buffers span $chain_spans index [lsearch -all $buffers *] {
   for {set stage 0} {$stage < $stages} {incr stage} {
     set inst [[ord::get_db_block] findInst stage_${index}_$stage]
-    $inst setLocation [expr {round((10.0 + $stage * $stage_spacing) * $dbu)}] [expr {round((5.4 + 10.8 * $index) * $dbu)}]
+    $inst setLocation [expr {round((10.0 + $stage * $span) * $dbu)}] [expr {round((5.4 + 10.8 * $index) * $dbu)}]
     $inst setPlacementStatus PLACED
   }
 }
@@ -72,7 +84,7 @@ set summary [open $trunk_folder/trunk_delay.txt w]
 foreach {rule wire_r} [list least $resistance double [expr {$resistance / 2.0}]] {
   set_wire_rc -signal -resistance $wire_r -capacitance $capacitance
   estimate_parasitics -placement
-  foreach buffer $buffers index [lsearch -all $buffers *] {
+  foreach buffer $buffers span $chain_spans index [lsearch -all $buffers *] {
 
     # Time the middle stages, away from the ends of the chain
     sta::redirect_string_begin
@@ -85,7 +97,8 @@ foreach {rule wire_r} [list least $resistance double [expr {$resistance / 2.0}]]
       }
     }
     set per_stage [expr {([dict get $arrivals [expr {$stages - 2}]] - [dict get $arrivals 2]) / ($stages - 4)}]
-    set line [format "%-22s %-6s wire %.4f kohm/um %.4f fF/um: %.1f ps per 100 um" $buffer $rule $wire_r $capacitance $per_stage]
+    set line [format "%-22s %-6s span %5.0f um, wire %.4f kohm/um %.4f fF/um: %.1f ps a stage, %.1f ps per 100 um" \
+      $buffer $rule $span $wire_r $capacitance $per_stage [expr {$per_stage * 100.0 / $span}]]
     puts "trunk: $line"
     puts $summary $line
   }

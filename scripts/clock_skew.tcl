@@ -79,6 +79,7 @@ foreach clock {clk reg_clk} {
     set macro [expr {[lsearch -exact $macro_masters [get_property $instance ref_name]] >= 0}]
     lassign [rise_arrival $clock $pin slow] early late
     dict set sinks $clock [get_full_name $pin] [list $early $late $macro [get_full_name $instance]]
+    set ::pin_objects([get_full_name $pin]) $pin
   }
   puts "clock: $clock reaches [dict size [dict get $sinks $clock]] register and macro clock pins"
 }
@@ -105,6 +106,36 @@ if {$macro_count == 0} {
 }
 set insertion [lindex $latest 1]
 set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
+
+# List the clock cells from the tap down to a sink, with the late arrival at each output
+proc clock_path {pin_name} {
+  set iterm [sta::sta_to_db_pin $::pin_objects($pin_name)]
+  if {$iterm == "NULL"} {
+    error "clock: no pin $pin_name in the database"
+  }
+  set cells {}
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver == "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set output [get_pins "[$inst getName]/[[$driver getMTerm] getName]"]
+    lassign [rise_arrival clk $output slow] early late
+    set cells [linsert $cells 0 [list [$inst getName] [[$inst getMaster] getName] $late]]
+    if {[string match clk_trunk_tap_* [$inst getName]]} {
+      break
+    }
+    set iterm [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+      break
+    }
+  }
+  if {![string match clk_trunk_tap_* [lindex $cells 0 0]]} {
+    error "clock: no tap found above $pin_name"
+  }
+  return $cells
+}
 
 # Find the mean arrival of each clock over its registers, midway between early and late
 # Macros are left out of the mean, as the constraints' port budgets do.
@@ -228,6 +259,24 @@ result [expr {$skew <= $skew_limit}] [format "clk skew %.1f ps, earliest %.1f ps
 foreach clock {clk reg_clk} {
   set line [format "%s mean register arrival %.1f ps" $clock [dict get $means $clock]]
   puts "clock: $line"
+  puts $report $line
+}
+foreach {label sink} [list latest [lindex $latest 0] earliest [lindex $earliest 0]] {
+  set line "clk $label sink $sink, from its tap down:"
+  puts "clock: $line"
+  puts $report $line
+  set previous ""
+  foreach cell [clock_path $sink] {
+    lassign $cell name master arrival
+    set step [expr {$previous == "" ? "" : [format "(+%.1f)" [expr {$arrival - $previous}]]}]
+    set line [format "  %7.1f ps %-9s %-24s %s" $arrival $step $master $name]
+    puts $line
+    puts $report $line
+    set previous $arrival
+  }
+  lassign [dict get $clock_sinks $sink] early late
+  set line [format "  %7.1f ps %-9s sink" $late [format "(+%.1f)" [expr {$late - $previous}]]]
+  puts $line
   puts $report $line
 }
 lassign $port_worst instance offset port
