@@ -57,12 +57,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "mux-D scan flops are swapped in after the floorplan and stitched by location after the first global placement"
 
-# Registers that the comparison with the RTL cannot pair one to one
-# The equivalence check (make equiv) proves the routed netlist equal to the RTL.
-[[retimed]]
-registers = ["u_normalizer.stream*", "u_normalizer.pixel_out[55]"]
-reason = "the RTL as this comparison reads it has no register u_pix_in.pixel_out[59], the stream bit that the input stage hands to the normalizer, so the normalizer's stream pipeline behind it finds no partner one to one; the netlist keeps the register, and the equivalence check (make equiv) proves the routed netlist equal to the RTL"
-
 # Resets
 # Shift holds both resets released by case analysis, so only the functional mode has
 # reset crossings.
