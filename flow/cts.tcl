@@ -10,8 +10,8 @@ read_sdc $::env(FLOW_SDC)
 source $flow_dir/timing.tcl
 apply_padding_rule
 
-# Split the clock gates by location, so each drives one compact group of registers
-split_gates 8 15.0
+# Drive the registers behind each clock gate through leaf buffers
+add_gate_leaves 12 15.0
 
 # Give the free registers leaf buffers of the size of a gate's group, then build the trunk
 # to taps among the gates, leaf buffers and banks

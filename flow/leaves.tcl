@@ -52,8 +52,8 @@ proc connect_supplies {inst} {
   [$inst findITerm VSS] connect [$block findNet VSS]
 }
 
-# Pick the gate size for a cluster from its register count
-set gate_sizes {4 ICGx2_ASAP7_75t_L 8 ICGx3_ASAP7_75t_L 12 ICGx4_ASAP7_75t_L 1000 ICGx5_ASAP7_75t_L}
+# Pick a clock gate's size from the number of leaf buffers that it drives
+set gate_sizes {1 ICGx3_ASAP7_75t_L 1000 ICGx5_ASAP7_75t_L}
 
 proc gate_master {count} {
   global gate_sizes
@@ -64,70 +64,74 @@ proc gate_master {count} {
   }
 }
 
-# Copy each clock gate once for every compact group of its registers
-# The copies take the same clock, enable and test enable, so each register sees the same
-# gated clock, and every gate drives its registers directly, without a tree of its own.
-# A gated branch is then one cell deep below the tap tree, like a free one.
-proc split_gates {max_count max_span} {
+# Drive the registers behind each clock gate in compact groups, each through a leaf buffer
+# The gate then stands one level above the leaf buffers, where a branch buffer stands above
+# those of free registers, so a gated register is exactly as deep below its tap as a free
+# one, and the tree builder has nothing to pad. The gate moves to the centre of its leaf
+# buffers.
+proc add_gate_leaves {max_count max_span} {
+  global leaf_master wide_leaf_master leaf_cells
   set block [ord::get_db_block]
-  set gates {}
+  set gates 0
+  set buffers 0
   foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend gates $inst
-    }
-  }
-  set copies 0
-  set largest 0
-  foreach gate $gates {
-    set output [[$gate findITerm GCLK] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [pin_point $iterm]
-      }
-    }
-    if {$loads == {}} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
-    set groups [split_points $loads $max_count $max_span]
-    set index 0
-    foreach group $groups {
-      set largest [expr {max($largest, [llength $group])}]
-      set master [gate_master [llength $group]]
-      lassign [centre_of $group] x y
-      if {$index == 0} {
-        $gate swapMaster $master
-        place_near $gate $x $y
-        set net $output
-      } else {
-        set copy [odb::dbInst_create $block $master "[$gate getName]_copy$index"]
-        set net [odb::dbNet_create $block "[$output getName]_copy$index"]
-        foreach pin {CLK ENA SE} {
-          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        [$copy findITerm GCLK] connect $net
-        connect_supplies $copy
-        place_near $copy $x $y
-        foreach point $group {
-          set iterm [lindex $point 2]
-          $iterm disconnect
-          $iterm connect $net
-        }
-        incr copies
+    set output [[$inst findITerm GCLK] getNet]
+    set registers {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend registers [pin_point $iterm]
       }
-      incr index
     }
+    if {$registers == {}} {
+      continue
+    }
+    # A gate with more registers than one leaf buffer takes gets stronger leaf buffers of
+    # twice the group, so that the gate itself drives few of them
+    set count $max_count
+    set span $max_span
+    set master [[ord::get_db] findMaster $leaf_master]
+    if {[llength $registers] > $max_count} {
+      set count [expr {2 * $max_count}]
+      set span [expr {2 * $max_span}]
+      set master [[ord::get_db] findMaster $wide_leaf_master]
+    }
+    set centres {}
+    set index 0
+    foreach group [split_points $registers $count $span] {
+      set name "[$inst getName]_leaf$index"
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block "[$output getName]_leaf$index"]
+      foreach point $group {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm A] connect $output
+      [$buffer findITerm Y] connect $net
+      connect_supplies $buffer
+      set centre [centre_of $group]
+      place_near $buffer {*}$centre
+      lappend centres [concat $centre [list {}]]
+      lappend leaf_cells $buffer
+      incr index
+      incr buffers
+    }
+    $inst swapMaster [gate_master $index]
+    place_near $inst {*}[centre_of $centres]
+    incr gates
   }
-  puts "clock: [llength $gates] clock gates, $copies copies added, at most $largest registers a gate"
+  puts "clock: $gates clock gates drive $buffers leaf buffers"
 }
 
-# Drive the free registers in compact groups, each through one leaf buffer
-# The buffer stands where a clock gate would, so free and gated registers are one cell below
-# the tap tree alike. Clock gates and macro clock pins stay on the tap nets, so the banks
-# are clocked a cell earlier than their registers, which their input hold needs. Returns
-# the clock pins that the taps then drive.
-set leaf_master BUFx6f_ASAP7_75t_L
-set leaf_cells  {}
+# Drive the free registers in compact groups, each through one leaf buffer, as behind the
+# clock gates. Returns the clock pins that the taps then drive: these leaf buffers, the
+# clock gates and the banks' clock pins.
+set leaf_master      BUFx6f_ASAP7_75t_L
+set wide_leaf_master BUFx12f_ASAP7_75t_L
+set leaf_cells       {}
 
 proc add_leaf_buffers {sinks max_count max_span} {
   global leaf_master leaf_cells
@@ -165,12 +169,12 @@ proc add_leaf_buffers {sinks max_count max_span} {
   return $tap_sinks
 }
 
-# Drive the gates, leaf buffers and banks of each tap through one level of buffers, each
-# for a compact group, so every leaf cell is the same depth below its tap
+# Drive the leaf buffers and banks of each tap through one level of buffers, each for a
+# compact group, so every leaf buffer is the same depth below its tap as those of the clock
+# gates, which hang on the tap themselves. A bank's clock pin gets a branch buffer of its
+# own, at the pin, since a bank is too large for its pin to share a group's centre.
 set branch_master BUFx16f_ASAP7_75t_L
 
-# A bank's clock pin gets a branch buffer of its own, at the pin, since a bank is too large
-# for its pin to share a group's centre.
 proc add_branch_buffers {tap_nets max_count max_span} {
   global branch_master leaf_cells
   set block [ord::get_db_block]
@@ -181,6 +185,9 @@ proc add_branch_buffers {tap_nets max_count max_span} {
     set groups {}
     foreach iterm [$tap_net getITerms] {
       if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
         continue
       }
       if {[[[$iterm getInst] getMaster] isBlock]} {
