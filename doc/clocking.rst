@@ -41,14 +41,12 @@ Core tree
 Trunk
 ~~~~~
 
-A placed trunk of strong buffers runs from the root at the southwest corner
-to the centre of the band, and branches from there as a balanced tree to 64
-taps. Each tap drives one leaf cluster. The trunk is balanced, so that every
-tap sees the same buffers and nearly the same wire from the root. A gradient
-along the band is never left for the leaves to absorb, because the skew
-target covers every register of the core, and registers in neighbouring
-clusters talk to each other. The tree builder works only below the taps, on
-the nets that the clock script lists.
+A placed trunk of strong buffers runs from the clock pin to the centre of
+the band and branches from there as a balanced tree to the taps. The trunk
+is balanced, so that every tap sees the same number of buffers and nearly
+the same wire from the root. A gradient along the band is never left for
+the leaves to absorb, because the skew target covers every register of the
+core, and registers in neighbouring clusters talk to each other.
 
 .. list-table::
    :header-rows: 1
@@ -66,26 +64,26 @@ the nets that the clock script lists.
      - BUFx24 SLVT
      - middle of the west and the east half of the band
    * - column
-     - BUFx16f SLVT
+     - BUFx16f SLVT, BUFx24 SLVT where a column has more than four taps
      - eight columns in each half, one sixteenth of the core width apart
    * - tap
-     - BUFx24 SLVT
-     - four in each column, 11 and 33 um above and below the band's centre line
+     - BUFx24 SLVT, weaker where a tap is padded by less than one stage
+     - at the centre of its group of leaf cells
 
-Each stage costs about 30 ps of buffer delay, and 100 um of M6 or M7 adds
-little to it, so the trunk uses few stages and long wires. SLVT buffers were
-the fastest that the trunk delay measurement found (36 ps per 100 um for
-BUFx12f). The 86 trunk buffers are a small part of the SLVT share.
+The taps stand where the leaf cells are. The leaf cells of each column are
+split, each time at the median of the wider side, into four groups of equal
+count, and further where a group is more than 60 um across or holds more
+than 50 leaf cells. Each group gets a tap at its centre. The channels
+between the banks and the port strip under the north edge therefore get
+taps of their own, and no tap reaches far.
 
-Sinks are shared evenly among the taps, nearest pairs first, because the
-flip-flop tables of the labellers would otherwise load their nearest taps
-with three times the mean. The tree builder first builds the trees behind
-the clock gates and then the leaf trees below the taps, so that it sees the
-gated delay and hangs the clock gates high in each tap's tree. It pads the
-free registers of a tap with clock gates up to the gated ones, and a tap
-without clock gates would be early. Each tap whose latest register is early
-therefore gets delay buffers at its output, one for each 15 ps that it
-lacks. They belong to its leaf cluster, like the tree builder's own padding.
+A buffered stage of M6 and M7 costs about 35 ps per 100 um at SS, whatever
+the span between 100 and 200 um, so the trunk is about as fast as its
+length allows. The measurement (``make trunk-delay``, BUFx12f, BUFx16f and
+BUFx24 in LVT and SLVT, spans of 50 to 250 um) gave the least delay per
+100 um for SLVT BUFx12f at a 150 um span, 34.8 ps, against 35.8 ps at
+100 um. Spans of 50 and 75 um cost 38 to 61 ps per 100 um, because a stage's
+own delay dominates, and 250 um cost 39 to 47 ps, because the wire does.
 
 Trunk wires are routed on M6 and M7 only, with a rule of double spacing at
 the least width. The kit's M6 and M7 have no 64 nm width, so the plan's
@@ -97,34 +95,91 @@ router routes them first. The rule report counts shapes on reserved tracks,
 trunk wire off M6 and M7 beyond the pin via stacks, and listed cells
 without padding. Every count must be zero.
 
-Budget
-~~~~~~
+Below the taps
+~~~~~~~~~~~~~~
+
+Below each tap every register is two cells deep:
 
 .. list-table::
    :header-rows: 1
 
-   * - Quantity
-     - Target at SS
-     - Measured (tree stage, commit 1358c05)
-   * - insertion, root to taps
-     - at most 290 ps
-     - about 250 ps
-   * - insertion, taps to leaves
+   * - Path
+     - First cell below the tap
+     - Second cell
+   * - free register
+     - branch buffer, BUFx16f LVT, for at most 12 leaf buffers within 25 um
+     - leaf buffer, BUFx6f LVT, for at most 12 registers within 15 um
+   * - gated register
+     - its clock gate, ICGx3, or ICGx5 where it drives several leaf buffers
+     - leaf buffer of the gate, BUFx6f for a gate of up to 12 registers,
+       else BUFx12f for at most 24 within 30 um
+   * - bank
+     - branch buffer of its own, beside the clock pin
+     - the bank's clock pin
+
+Each clock gate of the RTL stays single and stands at the centre of its
+leaf buffers, where a branch buffer would stand for free registers, and it
+hangs on its tap directly. A gated register is then as deep as a free one,
+and the tree builder has nothing to pad. Its only work on the core clock is
+gone, and it builds the small tree of ``reg_clk``. Copies of the gates, one
+for each compact group of registers, made the gated branches as fast as the
+free ones, but the equivalence proof of the routed netlist did not close
+with them (runs/, second clock tree), so the project does without.
+
+A bank's clock pin is one leaf cell ahead of its registers, which helps the
+hold of its inputs.
+
+Taps still differ in load and wire. Each early tap is therefore padded with
+delay buffers at its output, ahead of its branch buffers, towards the mean
+arrival of the latest tap. The last of them is as strong as a tap, since it
+drives the tap's net. A tap that lacks less than such a stage gets a weaker
+tap buffer instead. Routing shortens the wires below their placement
+estimate but not the delay buffers, so the tree stage pads only 70% of what
+a tap lacks there, and the routing stage adds the rest with the wires of
+the global routes. Stages are only added, and each count is rounded down.
+
+Budget
+~~~~~~
+
+The budget at SS keeps 20 ps of the 380 ps target in hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget at SS
+     - Measured, routed (commit ec81fcf)
+   * - clock pin to tap outputs, trunk only
+     - at most 270 ps
+     - 238.2 to 296.0 ps, the latest where a weaker tap buffer slows a tap
+   * - padding at a tap's output
+     - whatever brings the tap to the latest tap's mean
+     - 0 to 63.7 ps
+   * - tap output to the registers, two cells and their wires
      - at most 90 ps
-     - up to about 280 ps with the padding to the gated branches
+     - 39.0 to 81.4 ps on a tap's mean, 111.0 ps at the worst register
    * - insertion, total
-     - at most 380 ps
-     - 532.1 ps, not met
+     - at most 360 ps
+     - 384.4 ps, not met
    * - skew over every core register and macro clock pin
      - at most 60 ps
-     - 73.7 ps, not met
+     - 77.9 ps, not met
    * - trunk delay per 100 um, buffered M6 and M7
      - at most 42 ps (290 ps over 685 um)
-     - 36 ps for SLVT BUFx12f
+     - 34.8 ps for SLVT BUFx12f at a 150 um span
+
+The measured figures come from ``make clock-skew`` with parasitics
+extracted from the routed database by the kit's extraction rules. The
+latest registers sit behind the four labeller clock gates of 64 registers
+each: the gate hangs 65 ps below its tap, because it drives its leaf
+buffers across 60 um, and its leaf buffers take another 42 ps. The free
+registers of the same taps are two cells and about 55 ps below theirs.
 
 The project's own script, ``make clock-skew``, measures insertion and skew,
-since the sign-off command does not. The run record of the first clock tree
-(runs/) gives the runs that led here and what is left to try.
+since the sign-off command does not. For the latest and the earliest sink it
+prints every cell from the tap down with its arrival, so each run shows
+where the delay went. The run records of the clock tree (runs/) give the
+runs that led here.
 
 Ports
 ~~~~~
@@ -142,8 +197,8 @@ Memories
 ~~~~~~~~
 
 The clock pins of the SRAM macros join the register tree, not a separate
-macro tree, so that a bank and its channel registers share their leaf
-cluster. Every macro input needs more hold than a channel flop gives at FF:
+macro tree, so that a bank and its channel registers share their tap. Every
+macro input needs more hold than a channel flop gives at FF:
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +263,9 @@ set at FF, however, and a delay difference set at FF grows at SS, where the
 cells cost at most 5,490 instances and 5,490 x 0.058 = 320 um2 of hold
 buffers (HB1xp67), which the channels hold easily, and leave the skew target
 whole.
-The project uses delay cells. Bank clock pins are balanced with their
-channel registers, and hold repair adds delay cells on the macro inputs.
+The project uses both, within the skew target. A bank's clock pin is one
+leaf cell, about 20 ps at SS, ahead of its registers, and hold repair adds
+delay cells on the macro inputs for the rest.
 Setup into the banks has room for them, since every input comes from a
 register in the facing channel. Hold at FF after the clock tree is counted
 per bank.

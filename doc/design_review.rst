@@ -5,8 +5,9 @@ Before design work started, the architecture was reviewed from the
 requirements and the plan alone. Each fault in the table was shown with a
 concrete failing case, and the plan was changed before any RTL was written.
 Rows 1 to 17 come from that review. Rows a to f come from a second reading of
-the fixed plan, row g from the first synthesis, and rows h and i from the
-first clock tree. The last column names the test or run that must show the
+the fixed plan, row g from the first synthesis, rows h and i from the
+first clock tree, and rows j to m from the first whole sign-off run and the
+runs that followed it. The last column names the test or run that must show the
 fault gone. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -256,5 +257,55 @@ fault gone. Bench runs are named by their ``+test`` argument.
      - minor
      - The delay buffers stand at the tap outputs, as padding of the leaf
        cluster, and the last one is as strong as a tap.
-     - ``make rule-report`` (22 trunk shapes left, all pin via stacks that
-       step aside, listed as open)
+     - ``make rule-report`` (0 trunk shapes off M6 and M7 since row k)
+   * - j
+     - A free register of a tap with clock gates was padded by the tree
+       builder up to the gated branches, each a gate and two levels of its
+       own tree, about 150 ps below the tap. Even the earliest register
+       arrived at 458 ps, and insertion was 474.8 ps against 380 ps at SS.
+     - serious
+     - Every register is two cells below its tap: free registers through a
+       branch buffer and a leaf buffer, gated ones through their gate and
+       its own leaf buffers. Taps stand at the centres of equal groups of
+       leaf cells, so the channels and the port strip get taps of their
+       own, and early taps are padded at the tree stage and again after
+       global routing. Copies of the clock gates met every clock target but
+       left the equivalence proof of the routed netlist undecided, so the
+       gates stay single.
+     - ``make clock-skew`` on the routed database, which lists the cells
+       from the tap down for the latest and earliest sinks (384.4 ps of insertion and 77.9 ps of skew, both open, commit ec81fcf)
+   * - k
+     - Trunk nets dropped to M4 and M5 where a neighbour blocked M6, in 22
+       shapes, because the detailed router picks the layers of its first
+       nets by slack and the clock layer range binds only global routing.
+       No count showed trunk or grid metal within spacing of a reserved
+       track, which the chip's router would then lose (row b).
+     - serious
+     - The router hook holds the trunk nets to M6 and M7. The rule report
+       counts trunk and supply shapes within the layer's spacing of a
+       least-width wire on a reserved track.
+     - ``make rule-report`` on the routed database (0 on every count) and
+       ``make rule-report-fault``, where all four counts fail
+   * - l
+     - The sign-off configuration listed the normalizer's stream pipeline
+       as retimed, but synthesis moved no register. The command's reading
+       of the RTL keeps that delay as one flat vector and numbers its bits
+       from the other end, so eleven registers seemed to change.
+     - minor
+     - The entry is gone, and the rtl check stands in the pending list as
+       a fault of the command. The equivalence proof of the routed netlist
+       stands in for it.
+     - ``make equiv`` on the routed netlist; run record of the rtl check
+   * - m
+     - A cascade load placed in traffic held the verifier while the tele
+       stream started its second frame, so two waiting candidates expired
+       and the block counted 2 unverified, where the model predicted 0.
+       The model had judged every candidate that was ready before the
+       load's acknowledgement at once.
+     - minor
+     - The block was right. The interface now says that a candidate can
+       expire during a load and that whether a ready candidate is judged
+       before the load begins is free, and the model accepts every allowed
+       outcome.
+     - bench run ``reload``, with the upper-bank load back in traffic, in
+       both simulators
