@@ -142,7 +142,7 @@ if {$part == "design"} {
         set pin [[$iterm getMTerm] getName]
         if {[string match SDFH* $master] && $pin == "SI"} {
           lappend found [list flop $inst]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
               lappend nets [$output getNet]

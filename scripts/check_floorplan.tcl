@@ -236,7 +236,7 @@ proc scan_successor {net} {
       if {$pin == "SI"} {
         return [list flop $inst]
       }
-      if {$pin == "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {$pin == "A" && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output != "NULL" && [lsearch $seen $output] < 0} {
           lappend queue $output

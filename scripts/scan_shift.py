@@ -46,7 +46,7 @@ def is_buffer(cell):
 
 
 def is_inverter(cell):
-    return cell.startswith("INV")
+    return cell.startswith("INV") or cell.startswith("CKINV")
 
 
 def is_scan_flop(cell):
