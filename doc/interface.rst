@@ -205,13 +205,21 @@ A record is transferred in a cycle in which ``lamp_valid`` and
 ``lamp_ready`` are both high. ``lamp_valid`` and ``lamp_data`` come from
 flops. ``lamp_data`` is stable while ``lamp_valid`` is high and
 ``lamp_ready`` low. ``lamp_ready`` can change in any cycle, and every
-record is delivered exactly once. ``lamp_valid`` falls within three ``clk``
-cycles of ``rst_n`` falling and stays low until the reset has ended.
+record is delivered exactly once. During a core reset ``lamp_valid`` is low
+from the edge that Resets gives until the reset has ended.
 
 At the end of each frame of a stream, every live lamp of that stream sends
 one record, in ascending lamp number. Records of the two streams do not
 interleave. While ``lamp_ready`` is low the tracker waits, and candidates
-wait in their queues until those are full.
+wait in their queues until those are full. A frame that a mark error
+abandons also ends with these records. Its candidates are judged with the
+strip rows that were complete when it was abandoned, so its records do not
+wait for the stream's next ``pix_sof``.
+
+While ``lamp_ready`` stays high, the records of one frame end leave at a
+fixed pace. A record is transferred 9 ``clk`` cycles after the record before
+it, plus 1 cycle for each lamp number between the two that is not live and 8
+cycles for each lamp between them that this frame end frees.
 
 .. list-table:: Lamp record
    :header-rows: 1
@@ -292,6 +300,12 @@ Each is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. Only control state is reset: flops that
 hold data, and the memories, keep their contents. The clock of a domain
 must run during its reset for at least four cycles.
+
+Because the assertion does not wait for a clock edge, the control outputs
+follow a reset after a fixed number of edges of their own clock, whatever
+the phase of the fall. ``lamp_valid`` is low from the second rising edge of
+``clk`` after ``rst_n`` falls, and ``reg_ack`` is low from the first rising
+edge of ``reg_clk`` after ``reg_rst_n`` falls.
 
 .. list-table::
    :header-rows: 1

@@ -354,5 +354,6 @@ allocation from the next candidate on.
 
 The tracker handles one entry at a time. A candidate takes 75 to 85
 cycles, because every lamp number of its stream is visited once. A
-frame update takes one cycle per lamp that is not live and about 10 per
-live lamp, plus any time that ``lamp_ready`` is low.
+frame update takes one cycle per lamp that is not live, 9 per live lamp
+and 8 more per lamp that it frees, plus any time that ``lamp_ready`` is
+low (interface description, Lamp records).

@@ -97,6 +97,8 @@ module ephraim_tld_tb;
   longint      commit_ack_cycle;
   int          lines_driven;
   int          chain_count;
+  longint      ready_high_cycles;
+  int          records_seen [2];
 
   // stumps of the two test cascades
   bit [63:0]   cascade_a [$];
@@ -136,6 +138,7 @@ module ephraim_tld_tb;
     reset_cycles = 0;
     reset_grace = 0;
     reg_reset_active = 0;
+    ready_high_cycles = 0;
     commit_ack_cycle = -1000000;
     lines_driven = 0;
     chain_count = 0;
@@ -234,13 +237,16 @@ module ephraim_tld_tb;
   bit           held;
   logic [127:0] held_data;
 
+  // The core reset is asserted asynchronously, so lamp_valid is low from the second clk edge
+  // after rst_n falls, which this edge samples once the reset has seen two edges.
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_cycles++;
-      if (monitor_on && reset_cycles > 3 && lamp_valid !== 1'b0) begin
-        fail("lamp_valid is not low three cycles into a core reset");
+      if (monitor_on && reset_cycles > 2 && lamp_valid !== 1'b0) begin
+        fail($sformatf("lamp_valid is high after clk edge %0d of a core reset", reset_cycles - 1));
       end
       held = 0;
+      ready_high_cycles = 0;
       reset_grace = 3;
     end else begin
       reset_cycles = 0;
@@ -252,8 +258,10 @@ module ephraim_tld_tb;
           fail("lamp record changed or withdrew while lamp_ready was low");
         end
         if (lamp_valid === 1'b1 && lamp_ready) begin
-          if (reset_grace == 0 && board != null) board.record(lamp_data);
+          records_seen[lamp_data[127]]++;
+          if (reset_grace == 0 && board != null) board.record(lamp_data, cycle, ready_high_cycles);
         end
+        ready_high_cycles = lamp_ready ? ready_high_cycles + 1 : 0;
         held = (lamp_valid === 1'b1) && !lamp_ready;
         held_data = lamp_data;
       end
@@ -770,8 +778,50 @@ module ephraim_tld_tb;
     tele_frame.add(ShapeRect, 0, 254, 9, 9, ColourRed);
     drive_frames(main_frame, tele_frame);
     drive_frames(tele_frame, main_frame);
+    test_merged_arm();
+    test_closing_race();
     drain();
     check_counters();
+  endtask
+
+  // a merged label of one stream while the other stream's lowest free label has its number
+  // The amber U is wider than the band allows, so only the whole U may close, and no candidate
+  // comes from its right arm, label 1 of chain 2. The tele bar holds label 0 of chain 2 for the
+  // whole frame, so label 1 is the lowest that tele has free.
+  task automatic test_merged_arm();
+    tld_frame u_frame;
+    tld_frame bar_frame;
+    $display("bench: merged arm of a wide U against a tele bar");
+    u_frame = new(320, 12);
+    u_frame.add(ShapeRect, 10, 12, 1, 5, ColourAmber);
+    u_frame.add(ShapeRect, 300, 302, 1, 5, ColourAmber);
+    u_frame.add(ShapeRect, 10, 302, 6, 7, ColourAmber);
+    u_frame.add(ShapeRect, 150, 154, 8, 10, ColourAmber);
+    bar_frame = new(64, 12);
+    bar_frame.add(ShapeRect, 40, 44, 0, 11, ColourAmber);
+    drive_frames(u_frame, bar_frame);
+  endtask
+
+  // a root still being closed when the next line of its stream ends
+  // Blob P takes labels 0 to 4 and 12 to 53 of chain 3, and blob R labels 5 to 11, where its
+  // bar makes the leftmost arm, label 11, the root, which the closer reads last. Both end at
+  // line 14, from which on the lines hold only one-pixel runs that keep the feature port busy,
+  // so the closing of P runs over two line ends and that of R over the next.
+  task automatic test_closing_race();
+    tld_frame race_frame;
+    $display("bench: closing of a root across a line end of its stream");
+    race_frame = new(320, 24);
+    race_frame.full_lines = 14;
+    race_frame.short_width = 140;
+    race_frame.add(ShapeRect, 0, 137, 10, 10, ColourGreen);
+    for (int y = 11; y < 24; y++) race_frame.add(ShapeStripes, y % 2, 137, y, y, ColourGreen, 2, 1);
+    for (int i = 0; i < 5; i++) race_frame.add(ShapeRect, 142 + 3 * i, 142 + 3 * i, 0, 12, ColourGreen);
+    for (int i = 0; i < 42; i++) race_frame.add(ShapeRect, 160 + 2 * i, 160 + 2 * i, 8, 12, ColourGreen);
+    race_frame.add(ShapeRect, 142, 243, 13, 13, ColourGreen);
+    for (int i = 0; i < 7; i++) race_frame.add(ShapeRect, 310 - 4 * i, 311 - 4 * i, 1 + i, 12, ColourGreen);
+    race_frame.add(ShapeRect, 286, 311, 13, 13, ColourGreen);
+    for (int y = 0; y < race_frame.height; y++) drive_line(0, race_frame, y, y == 0, y == race_frame.height - 1);
+    drive_idle(40);
   endtask
 
   // a run-table overflow to the left of a lamp
@@ -888,6 +938,10 @@ module ephraim_tld_tb;
       join
     end
 
+    // each reset while its domain's control output is high
+    test_reset_held_record(main_frame, tele_frame);
+    test_reset_held_ack();
+
     // register reset in mid-traffic with no access
     begin
       int base;
@@ -904,6 +958,59 @@ module ephraim_tld_tb;
     drive_frames(main_frame, tele_frame);
     drain();
     check_counters();
+  endtask
+
+  // core reset while a record waits for lamp_ready
+  // rst_n falls half a cycle after an edge, and the monitor requires lamp_valid low from the
+  // second edge on.
+  task automatic test_reset_held_record(tld_frame main_frame, tld_frame tele_frame);
+    int waited;
+    ready_mode = ReadyLow;
+    model.stall_begin.push_back(cycle);
+    model.stall_end.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+    drive_frames(main_frame, tele_frame);
+    waited = 0;
+    while (lamp_valid !== 1'b1 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (lamp_valid !== 1'b1) begin
+      fail("bench sequence: no lamp record was held when the core reset began");
+    end
+    repeat (20) @(posedge clk);
+    $display("bench: core reset with a record held, lamp_valid %b", lamp_valid);
+    core_reset_assert();
+    repeat (3) @(posedge clk);
+    ready_mode = ReadyHigh;
+    repeat (5) @(negedge clk);
+    core_reset_release();
+    reconfigure_after_core_reset();
+    drive_frames(main_frame, tele_frame);
+  endtask
+
+  // register reset while reg_ack is high and reg_req still held
+  // reg_rst_n falls half a reg_clk cycle after an edge, and reg_ack must be low after the next edge.
+  task automatic test_reset_held_ack();
+    int waited;
+    @(posedge reg_clk);
+    reg_addr <= 16'h0000;
+    reg_we <= 1'b0;
+    reg_req <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 2000);
+    if (reg_ack !== 1'b1) fail("bench sequence: the read before the register reset got no reg_ack");
+    repeat (3) @(posedge reg_clk);
+    $display("bench: register reset with reg_ack high");
+    reg_reset_assert();
+    @(posedge reg_clk);
+    #0.1;
+    if (reg_ack !== 1'b0) fail("reg_ack is high after the first reg_clk edge of a register reset");
+    repeat (4) @(negedge reg_clk);
+    reg_reset_release();
+    reg_check(16'h0000, "ID");
   endtask
 
   task automatic reconfigure_after_core_reset();
@@ -1105,6 +1212,8 @@ module ephraim_tld_tb;
     tele_frame = new(64, 12);
     tele_frame.lamp(20, 3, 6, ColourGreen, 3);
     drive_frames(main_frame, tele_frame);
+    test_abandoned_labels(main_frame, tele_frame);
+    test_abandoned_update();
 
     for (int round = 0; round < 2; round++) begin
       for (int s = 0; s < 2; s++) begin
@@ -1127,6 +1236,45 @@ module ephraim_tld_tb;
     for (int f = 0; f < 2; f++) drive_frames(main_frame, tele_frame);
     drain();
     check_counters();
+  endtask
+
+  // a frame abandoned while its candidates wait for rows below the last complete one
+  // The lamps close after line 9 and their rectangles reach strip row 5, but the short line 12
+  // abandons the frame with rows 0 to 2 complete. The frame's update must follow without a
+  // further pix_sof of the stream, as it does after pix_eof.
+  task automatic test_abandoned_update();
+    tld_frame tall_frame;
+    int records_before;
+    tall_frame = new(64, 40);
+    tall_frame.lamp(4, 3, 6, ColourRed, 3);
+    tall_frame.lamp(40, 3, 6, ColourAmber, 3);
+    drain();
+    drive_idle(1000);
+    records_before = records_seen[0];
+    for (int y = 0; y < 13; y++) begin
+      drive_line(0, tall_frame, y, y == 0, 0, (y == 12) ? FaultShortLine : FaultNone);
+    end
+    drive_idle(2000);
+    if (records_seen[0] == records_before) begin
+      fail("no record of the abandoned main frame arrived within 2000 cycles");
+    end else begin
+      $display("bench: %0d records of the abandoned main frame arrived", records_seen[0] - records_before);
+    end
+  endtask
+
+  // two frames in a row abandoned with a green lamp open
+  // The frames have opposite frame tags, and each must discard its open labels. A label left
+  // open would close in a later frame as a chain 3 candidate over the red lamp at x = 4 and
+  // change that lamp's record. The short line 11 leaves strip rows 0 and 1 complete, so such a
+  // candidate can still be judged. Main has had no loose frame yet, so its records are checked.
+  task automatic test_abandoned_labels(tld_frame main_frame, tld_frame tele_frame);
+    tld_frame open_frame;
+    open_frame = new(64, 12);
+    open_frame.lamp(4, 1, 10, ColourGreen, 1);
+    for (int f = 0; f < 2; f++) begin
+      for (int y = 0; y < 12; y++) drive_line(0, open_frame, y, y == 0, 0, (y == 11) ? FaultShortLine : FaultNone);
+    end
+    for (int f = 0; f < 2; f++) drive_frames(main_frame, tele_frame);
   endtask
 
   // short lines after full lines, with a closing backlog
@@ -1345,7 +1493,30 @@ module ephraim_tld_tb;
     end
     drain();
     check_counters();
+    test_freed_pace();
     test_tall_lamp();
+  endtask
+
+  // a lamp freed between two lamps that stay, with lamp_ready high
+  // The three lamps close in row order, so they take three rising numbers of the main stream.
+  // With the unseen limit at 0 the middle one is freed at the next frame end, which lengthens
+  // the gap between the records of the other two by the cycles of a freed lamp.
+  task automatic test_freed_pace();
+    tld_frame three_frame;
+    tld_frame two_frame;
+    $display("bench: a lamp freed between two others");
+    reg_write(16'h0010, 32'h0000_0042);
+    three_frame = new(64, 26);
+    three_frame.lamp(14, 2, 6, ColourRed, 3);
+    three_frame.lamp(34, 10, 6, ColourRed, 3);
+    three_frame.lamp(54, 18, 6, ColourRed, 3);
+    two_frame = new(64, 26);
+    two_frame.lamp(14, 2, 6, ColourRed, 3);
+    two_frame.add(ShapeRect, 31, 42, 7, 18, ColourHousing);
+    two_frame.lamp(54, 18, 6, ColourRed, 3);
+    drive_frames(three_frame, null);
+    drive_frames(two_frame, null);
+    drain();
   endtask
 
   // a tracked lamp that grows taller than the strip holds, and such a lamp never tracked
@@ -1406,6 +1577,8 @@ module ephraim_tld_tb;
     $display("bench: %0d records received, %0d matched, %0d predicted; %0d candidates, %0d verified, %0d rejected",
              board.received, board.matched, model.record_count, model.candidate_count,
              model.verified_count, model.rejected_count);
+    $display("bench: %0d record gaps checked for the frame update pace, %0d of them across freed lamps",
+             board.paces_checked, board.paces_freed);
     $display("bench: %0d register accesses, %0d lines, %0d cycles", accesses, lines_driven, cycle);
     finish_run();
   end

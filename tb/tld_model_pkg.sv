@@ -1633,6 +1633,9 @@ package tld_model_pkg;
     bit [127:0]      held_records [$];
     bit              trial;
     int              trial_errors;
+    longint          last_record_cycle;
+    int              paces_checked;
+    int              paces_freed;
 
     function new(tld_model reference);
       model = reference;
@@ -1643,6 +1646,8 @@ package tld_model_pkg;
       skip_records = 0;
       trial = 0;
       trial_errors = 0;
+      paces_checked = 0;
+      paces_freed = 0;
       for (int s = 0; s < 2; s++) begin
         offset[s] = 0;
         offset_known[s] = 1;
@@ -1862,26 +1867,57 @@ package tld_model_pkg;
       end
     endfunction
 
-    // one record from the lamp port
-    function void record(bit [127:0] data);
+    // pace of one frame update
+    // A freed lamp is known by the number of its earlier records, and a gap across a freed lamp
+    // of unknown number is not checked.
+    function void check_pace(int s, int lamp, longint gap);
+      int freed;
+      int expected;
+      freed = 0;
+      foreach (current.freed_ids[i]) begin
+        int number;
+        if (!map_lamp[s].exists(current.freed_ids[i])) return;
+        number = map_lamp[s][current.freed_ids[i]];
+        if (number > last_lamp && number < lamp) freed++;
+      end
+      expected = 9 + (lamp - last_lamp - 1) + 7 * freed;
+      paces_checked++;
+      if (freed != 0) paces_freed++;
+      if (gap != expected) begin
+        fail($sformatf("stream %0d frame %0d: lamp %0d followed lamp %0d after %0d cycles, expected %0d (%0d freed between)",
+                       s, (current.frame + offset[s]) & 16'hFFFF, lamp, last_lamp, gap, expected, freed));
+      end
+    endfunction
+
+    // one record from the lamp port, with its cycle and the cycles for which lamp_ready has been high
+    // The pace is checked only where lamp_ready was high over the gap and for 20 cycles before
+    // it, so that no record waited in the output stage.
+    function void record(bit [127:0] data, longint at_cycle = -1, longint ready_cycles = 0);
       int s;
       int frame;
       int lamp;
+      bit same_group;
       received++;
       s = data[127];
       frame = data[120:105];
       lamp = data[126:121];
       if (data[11:0] != 0) fail($sformatf("reserved bits set: %s", record_text(data)));
+      same_group = 1;
       if (current == null || current_stream != s ||
           ((current.frame + offset[s]) & 16'hFFFF) != frame) begin
+        same_group = 0;
         close_group();
         open_group(s, frame);
         if (current == null) return;
       end
       if (lamp <= last_lamp) begin
         fail($sformatf("lamp %0d after lamp %0d in one frame: %s", lamp, last_lamp, record_text(data)));
+      end else if (same_group && at_cycle >= 0 && last_lamp >= 0 && !current.loose &&
+                   current.outcomes.size() == 0 && ready_cycles >= at_cycle - last_record_cycle + 20) begin
+        check_pace(s, lamp, at_cycle - last_record_cycle);
       end
       last_lamp = lamp;
+      last_record_cycle = at_cycle;
       if (current.loose) return;
       if (current.outcomes.size() != 0) begin
         held_records.push_back(data);

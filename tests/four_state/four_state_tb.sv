@@ -65,7 +65,7 @@ module four_state_tb;
   end
 
   // Watch the core outputs from the fourth clk edge of the reset on
-  // lamp_valid must fall within three cycles of rst_n falling, so it is checked during the reset too.
+  // lamp_valid must be low from the second clk edge after rst_n falls, so it is checked during the reset too.
   initial begin
     core_watch = 0;
     repeat (4) @(posedge clk);
