@@ -88,3 +88,21 @@ empty where the stage was not reached.
      - 0
      - 0
      - 21,938
+   * - second clock tree with copied clock gates (trial)
+     - 4
+     - detailed route
+     - 0
+     - 0
+     - +8
+     - 0
+     - 0
+     -
+   * - second clock tree, commit ec81fcf
+     - 4
+     - GDS, sign-off layout and timing checks
+     - 0
+     - 0
+     - +5
+     - 0
+     - 0
+     - 21,356
