@@ -10,58 +10,73 @@ SRAM macros placed in two rows.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed design: strip banks at the west end of both
-macro rows, then the banks of the four chains, the logic in the band
-between the rows, and the clock trunk on M6 and M7, which rises from the
-clock pin at the mouth of the first south channel and runs along the band.
+The picture shows the routed design of commit ec81fcf: strip banks at the
+west end of both macro rows, then the banks of the four chains, the logic
+in the band between the rows, and the clock trunk on M6 and M7, which rises
+from the clock pin at the mouth of the first south channel and runs along
+the band to its columns and taps.
 
 ## Status
 
 The design is **not signed off**. It is routed to GDS at full size (four
-chains, 30 SRAM macros), and the whole sign-off run has been made. The
-open items below are listed in signoff/pending with their figures.
+chains, 30 SRAM macros), and its layout and timing checks pass, but the
+clock tree misses its insertion delay and skew targets, and the sign-off
+command's rtl check stands open as a fault of the command. Every open item
+is listed in signoff/pending with its figure.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| setup WNS at SS, with OCV | >= 0 ps | +21.6 ps worst slack at SS in the functional mode (+320 ps in shift) | sign-off run, commit 1ae8294 |
-| hold at SS and FF | >= 0 ps | +20.6 ps at SS, +7.0 ps at FF, both modes | sign-off run, commit 1ae8294 |
-| core clock skew | <= 60 ps | 59.8 ps | `make clock-skew`, routed, commit 1ae8294 |
-| clock insertion delay | <= 380 ps | **474.8 ps, not met** | `make clock-skew`, routed, commit 1ae8294 |
-| port flops from the mean clock arrival | <= 30 ps | 27.7 ps | `make clock-skew`, routed, commit 1ae8294 |
-| SLVT share of logic instances | <= 35% | 0.3% (trunk and tap delay buffers only) | `make slvt-share`, commit 1ae8294 |
-| static IR drop per rail | <= 3% | 2.93% on VDD, 1.81% on VSS, at 262.7 mW (estimate) | sign-off run, commit 1ae8294 |
-| rule report: shapes on reserved tracks | 0 | 0 | `make rule-report`, commit 1ae8294 |
-| rule report: trunk wire off M6 and M7 | 0 | **22 shapes, not met** | `make rule-report`, commit 1ae8294 |
-| rule report: listed cells without padding | 0 | 0 | `make rule-report`, commit 1ae8294 |
-| router violations, DRC beyond the kit's stock markers | 0 | 0 and 0 (DRC on 198 of 988 windows) | sign-off run, commit 1ae8294 |
-| LVS, equivalence, crossings, gate simulation | pass | pass | sign-off run, commit 1ae8294 |
-| sustained pixel rate | >= 1.45 Gpixel/s | 1.4514 Gpixel/s | bench workload, sign-off run, commit 1ae8294 |
+| setup WNS at SS, with OCV | >= 0 ps | +21.8 ps at SS in the functional mode (+310.6 ps in shift) | sign-off run, commit ec81fcf |
+| hold at SS and FF | >= 0 ps | +18.1 ps at SS, +5.0 ps at FF, both modes | sign-off run, commit ec81fcf |
+| core clock skew | <= 60 ps | **81.3 ps, not met** | `make clock-skew`, sign-off parasitics, commit ec81fcf |
+| clock insertion delay | <= 380 ps | **398.7 ps, not met** (474.8 ps before) | `make clock-skew`, sign-off parasitics, commit ec81fcf |
+| port flops from the mean clock arrival | <= 30 ps | 13.5 ps | `make clock-skew`, commit ec81fcf |
+| SLVT share of logic instances | <= 35% | 0.2% (trunk and tap padding only) | `make slvt-share`, commit ec81fcf |
+| static IR drop per rail | <= 3% | 2.93% on VDD, 1.81% on VSS, at 263.0 mW (macro power an estimate) | sign-off run, commit ec81fcf |
+| rule report: shapes on reserved tracks | 0 | 0 | `make rule-report`, commit ec81fcf |
+| rule report: trunk and grid shapes within spacing of reserved tracks | 0 | 0 | `make rule-report`, commit ec81fcf |
+| rule report: trunk wire off M6 and M7 | 0 | 0 (22 before) | `make rule-report`, commit ec81fcf |
+| rule report: listed cells without padding | 0 | 0 | `make rule-report`, commit ec81fcf |
+| router violations | 0 | 0 | routing step and sign-off run, commit ec81fcf |
+| DRC beyond the kit's stock markers | 0 | not judged on this layout (0 on 198 of 988 windows of the layout before) | sign-off run, commit 1ae8294 |
+| LVS, equivalence | pass | pass, pass | sign-off run, commit ec81fcf |
+| sustained pixel rate | >= 1.45 Gpixel/s | 1.4514 Gpixel/s | bench workload, sign-off run, commit ec81fcf |
+| die area at RTL freeze | <= 94,000 um2 | 93,629 um2 (373.68 x 250.56 um) | sign-off run, commit ec81fcf |
 | utilization at the floorplan | 62% | 62.0% | `make floorplan` |
-| synthesized cells | <= 240,000 | 115,265 at four chains | `make synth` |
 
-The layout figures come from commit 1ae8294, whose flow the later commits
-leave unchanged, and the sign-off figures from the whole run on that
-layout, which ended in SIGNOFF FAIL with 26 checks passed, rtl and
-record failed and mutants open. The rtl check then passed on the same
-layout with the normalizer's stream pipeline listed under `[[retimed]]`
-(the equivalence check proves the routed netlist equal to the RTL), and
-the mutant check passed with the bench of commit 0e7ea8c in the CI run of
-commit f763157. The run table and a record of each decisive run are
-in [runs/](runs/).
+The figures come from commit ec81fcf, whose layout the later commits leave
+unchanged, with the sign-off command's layout, timing, power and
+equivalence checks run on that layout in one run (runs/signoff_2.rst,
+recorded in runs/signoff.csv). The function checks (bench, coverage,
+mutants) run in CI on every landing. The whole command was not run as one,
+and `make signoff` was not run from a clean checkout: a first whole run on
+this layout was stopped when the machine ran out of memory, and the DRC
+check, run on its own after it, did not finish in the time left.
+The run table and a record of each decisive run are in [runs/](runs/), and
+short summaries of timing, IR drop and the rule report in doc/.
 
 Closed:
 
 - specification, interface, floorplan, clocking, power, estimates,
-  integration notes and the review table (doc/)
-- RTL of every unit at full function, with unit tests
-- reference model and self-checking testbench with twelve runs; the
-  sign-off command's mutant check catches 27 of 30 drawn mutants and 17 of
-  20 in control logic, and coverage is 98.5% of lines and 96.7% of branches
-- synthesis, scan insertion (16 chains), floorplan, placement, the designed
-  clock trunk with its leaf trees, routing, fill and the GDS merge, with the
-  manufacturability rules applied
-- RTL freeze at commit d36ca2e (runs/rtl_freeze.rst); later RTL changes
-  need a reason from a report, a review or a failing test
+  integration notes, the review table and the timing, IR and rule summaries
+  (doc/)
+- RTL of every unit at full function, with unit tests; RTL freeze at commit
+  d36ca2e (runs/rtl_freeze.rst)
+- reference model and self-checking testbench with twelve runs; a cascade
+  load in mid-traffic is back in the bench, and the interface now says what
+  happens to candidates that wait through a load (runs/reload_traffic.rst);
+  the sign-off command's mutant check catches 29 of 30 drawn mutants and 20
+  of 20 in control logic, with 98.46% of lines and 96.94% of branches
+  covered (bench of commit 4c287c4, runs/mutants_2.rst); the survivor
+  reloads a register with a value that cannot change between its loads
+- synthesis, scan insertion (16 chains), floorplan, placement, the clock
+  trunk, taps where the sinks are, leaf and branch buffers below the taps,
+  routing, fill and the GDS merge, with the manufacturability rules applied
+- the rule report at zero on all four counts, the trunk held to M6 and M7
+  (runs/rule_report_2.rst)
+- hand-off views from the routed database (`make views`: GDS, LEF, Liberty
+  at SS, TT and FF, SPEF, netlist, standalone SDC by mode), checked and
+  seen to fail on a damaged copy
 - the project's own checks: scan shift through every chain, the four-state
   run after reset, the rule report, the SLVT share, and clock skew,
   insertion, port flops and bank hold; each is seen to fail on a planted
@@ -69,33 +84,26 @@ Closed:
 
 Open:
 
-- Clock insertion delay is 474.8 ps against 380 ps. The trunk reaches its
-  64 taps in about 250 ps, within the plan's 290 ps, but the tree builder
-  pads the free registers of each tap up to its gated branches, about
-  150 ps below the tap (runs/clock_tree.rst).
-- The rule report finds 22 trunk shapes on M4 and M5, jogs of up to
-  1.75 um beside trunk buffer pins where the via stack from the pin to M6
-  steps aside (runs/routing_1.rst). A trial with the trunk buffers placed
-  in the lanes between the supply straps did not remove them.
-- runs/signoff.csv has no row yet, so the sign-off command's record check
-  fails. `make signoff` now runs the command with `--record`.
-- The whole sign-off run reads the DRC deck on 198 of the die's 988
-  windows, and the SRAM macros' power and IR drop are estimates from their
-  Liberty views and the specification's 1.5 mW per macro (3 mW per strip
-  bank).
-- The chain is about 18,200 cells against the plan's 7,500, after a first
-  version at 30,700 (runs/first_synthesis.rst). Four chains, the bottom of
-  the planned range, bring the block to about 115,000 cells.
-- The SRAM macros have no layout in the kit, so the GDS holds them as empty
-  cells and the sign-off decks see only their pins and obstructions.
-- A cascade reload placed during traffic made the DUT report 2 unverified
-  candidates where the reference model predicted none, in the four-state
-  simulator only. That reload was moved after the traffic in the bench
-  run, and the model's handling of candidates around a long load is still
-  to be checked.
-- `make signoff` has not yet been run as one command. Its parts were run
-  one by one on the layout of commit 1ae8294: the whole sign-off run, the
-  hand-off views and the project's checks, with the figures above.
+- Clock insertion delay is 398.7 ps against 380 ps and skew 81.3 ps against
+  60 ps. The latest registers sit behind the four labeller clock gates of 64
+  registers each. Copies of those gates met every clock target (352.4 ps and
+  49.6 ps on the router's own extraction) but the equivalence proof of the
+  routed netlist did not close with them, and three other changes for those
+  gates did not beat the flow (runs/clock_tree_2.rst).
+- The sign-off command's rtl check reads the normalizer's stream delay as a
+  flat vector numbered from the other end, so eleven registers seem to
+  change; it stands in signoff/pending as a fault of the command, and the
+  equivalence proof stands in (runs/rtl_check.rst).
+- The whole sign-off command was not run as one on this layout, and
+  `make signoff` was not run from a clean checkout. Release 1.0 and the
+  command's release run are not made.
+- DRC reads the deck on a sample of the die's windows, and the SRAM
+  macros' power and IR drop are estimates from their Liberty views and the
+  specification's 1.5 mW per macro (3 mW per strip bank). The macros have
+  no layout in the kit, so the GDS holds them as empty cells.
+- The chain is about 18,200 cells against the plan's 7,500
+  (runs/first_synthesis.rst), so the block has four chains, the bottom of
+  the planned range, and about 115,000 cells.
 
 ## Building and testing
 
@@ -103,18 +111,19 @@ The test command is
 
     make ci
 
-It runs, in order: the unit testbenches; the tracker's planted-fault
-tests; the sign-off command's lock, design, bench, coverage and mutant
-checks; the four-state run after reset and its planted fault; synthesis,
-floorplan and placement at full size; the floorplan and scan target check;
-the sign-off command's early constraint check on the placed design; the
-clock tree and routing at full size; the sign-off command's routing and
-slack checks on the routed design, against signoff/pending; the scan shift
+It runs the unit testbenches and the tracker's planted-fault tests; the
+sign-off command's lock, design, bench, coverage and mutant checks;
+synthesis, floorplan and placement at full size; the four-state run after
+reset and its planted fault; the floorplan and scan target check; the
+sign-off command's early constraint check on the placed design; the clock
+tree and routing at full size; the sign-off command's routing and slack
+checks on the routed design, against signoff/pending; the scan shift
 through every chain of the routed netlist and its planted fault; and
-equivalence of the routed netlist with the RTL. It closes with a count of
-passed and failed steps. A run from a clean clone of commit f763157 passed
-all 15 steps in 78 minutes on a busy machine, with 98.46% of lines, 96.73%
-of branches, and 90% and 85% of the drawn mutants caught.
+equivalence of the routed netlist with the RTL. Steps that do not read each
+other's results run side by side, at pinned thread counts, and the run
+closes with a count of passed and failed steps. From a clean clone of
+commit 0b10d2d all 15 steps passed in 51 minutes, on a machine that ran a
+sign-off run beside it.
 
 `make signoff` builds the layout to GDS and the hand-off views, runs the
 whole sign-off command and then the project's own checks, and passes only
@@ -123,7 +132,8 @@ on SIGNOFF PASS with every check met.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make views`, `make picture`,
 `make check-floorplan`, `make signoff-early`, `make equiv`,
-`make port-timing`, `make trunk-delay`, `make unit-tests`,
+`make port-timing`, `make trunk-delay`, `make unit-tests`, `make views-fault`,
+`make port-table`,
 `make four-state`, `make scan-shift`, `make rule-report`,
 `make slvt-share`, `make clock-skew`, and the planted-fault runs
 `make four-state-fault`, `make scan-shift-fault`, `make rule-report-fault`,
