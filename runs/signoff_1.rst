@@ -75,9 +75,10 @@ input stage hands to the normalizer, so the normalizer's stream pipeline
 behind it found no partner one to one. The netlist keeps that register,
 and the equivalence check proves the routed netlist equal to the RTL
 (``make equiv EQUIV_NETLIST=build/flow/final.v``: EQUIVALENT). The stream
-pipeline is now listed under ``[[retimed]]``, and the rtl check alone on the
-same layout then passed, with one compare point of 95,447 resting on
-20,000 random cycles.
+pipeline was then listed under ``[[retimed]]``, and the rtl check alone on
+the same layout passed, with one compare point of 95,447 resting on 20,000
+random cycles. That entry was later removed, because synthesis had moved no
+register (run record of the rtl check).
 
 ``mutants`` ran with the bench of commit 1ae8294 and caught 21 of 30 in
 all and 13 of 20 in control. The bench of commit 0e7ea8c catches 27 of 30
