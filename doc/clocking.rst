@@ -160,10 +160,10 @@ The budget at SS keeps 20 ps of the 380 ps target in hand.
      - 39.0 to 81.4 ps on a tap's mean, 111.0 ps at the worst register
    * - insertion, total
      - at most 360 ps
-     - 384.4 ps, not met
+     - 384.4 ps, not met (398.7 ps with the sign-off run's parasitics)
    * - skew over every core register and macro clock pin
      - at most 60 ps
-     - 77.9 ps, not met
+     - 77.9 ps, not met (81.3 ps with the sign-off run's parasitics)
    * - trunk delay per 100 um, buffered M6 and M7
      - at most 42 ps (290 ps over 685 um)
      - 34.8 ps for SLVT BUFx12f at a 150 um span

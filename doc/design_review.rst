@@ -273,7 +273,7 @@ fault gone. Bench runs are named by their ``+test`` argument.
        left the equivalence proof of the routed netlist undecided, so the
        gates stay single.
      - ``make clock-skew`` on the routed database, which lists the cells
-       from the tap down for the latest and earliest sinks (384.4 ps of insertion and 77.9 ps of skew, both open, commit ec81fcf)
+       from the tap down for the latest and earliest sinks (398.7 ps of insertion and 81.3 ps of skew with the sign-off run's parasitics, both open, commit ec81fcf)
    * - k
      - Trunk nets dropped to M4 and M5 where a neighbour blocked M6, in 22
        shapes, because the detailed router picks the layers of its first
