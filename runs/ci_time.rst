@@ -80,7 +80,8 @@ routed checks.
 
 Both runs passed all fifteen steps. Each step took longer side by side, on a
 machine that was also running a sign-off run, but the whole run took two
-thirds of the time. The side-by-side run was not repeated on a quiet
-machine, so its time there is not measured; the routed checks alone (39
-minutes) bound it from below until they get faster, and the 30-minute aim
-is not met.
+thirds of the time. A second side-by-side run, from a clean clone of commit
+58ca855 with the extended bench, started at 02:58 with less else on the
+machine, passed all fifteen steps in 2,226 s (37 minutes); its routed checks
+took 1,876 s and its function checks 1,111 s. The 30-minute aim is not met:
+the routed checks alone set the time.

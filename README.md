@@ -122,8 +122,9 @@ through every chain of the routed netlist and its planted fault; and
 equivalence of the routed netlist with the RTL. Steps that do not read each
 other's results run side by side, at pinned thread counts, and the run
 closes with a count of passed and failed steps. From a clean clone of
-commit 0b10d2d all 15 steps passed in 51 minutes, on a machine that ran a
-sign-off run beside it.
+commit 58ca855 all 15 steps passed in 37 minutes (51 minutes for commit
+0b10d2d on a machine that ran a sign-off run beside it; 78 minutes before
+the steps ran side by side).
 
 `make signoff` builds the layout to GDS and the hand-off views, runs the
 whole sign-off command and then the project's own checks, and passes only
