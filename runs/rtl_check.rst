@@ -129,6 +129,17 @@ Every run below judged the same routed layout (``build/flow/final.def``) with
      - 11 of 30,926 differ
      - OPEN (listed)
      - 52 min
+   * - as configured now, signoff 1.6d
+     - frozen
+     - none
+     - 11 of 30,926 differ
+     - OPEN (listed)
+     - 47 min
+
+The last row is ``signoff run signoff/ephraim_tld.toml --only rtl`` with
+signoff 1.6d on the routed layout of commit ec81fcf, tried again because
+the command had been updated: the same eleven registers and the same
+unpartnered ``u_pix_in.pixel_out[59]``, so the row stays open.
 
 In each passing run one compare point of 95,447
 (``u_verifier.boundary[0][10]``) rests on 64 random runs of 20,000 cycles.
