@@ -228,6 +228,10 @@ busy on average during the run before, about fourteen during the busy run
 and less than one during the quiet run, so neither pair is an exact
 comparison.
 
+The CI run of the landing at commit 445e6c2, on a clean checkout of main,
+passed in 1,923 s (32 min); its per-step times were not kept, since the CI
+system keeps output only for a failed run.
+
 The 30-minute aim is not met. The routed step sets the time: the flow
 reaches the routed design in about six minutes, and the router's ten strips
 then take 25 to 27 minutes on a quiet machine (1,620 s of the routed step
