@@ -1,4 +1,5 @@
 name,figure,value
+ephraim_tld,bench_gpixels_per_s,1.4514
 ephraim_tld,cell_area_um2,21355.9
 ephraim_tld,core_area_um2,90951.2
 ephraim_tld,die_area_um2,93629.3
