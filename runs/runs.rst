@@ -106,3 +106,12 @@ empty where the stage was not reached.
      - 0
      - 0
      - 21,356
+   * - make signoff from a clean checkout, commit 257c68f (release 1.0)
+     - 4
+     - GDS, whole sign-off run
+     - 0
+     - 0
+     - +5
+     - 0
+     - 0 on 198 windows
+     - 21,356

@@ -18,40 +18,44 @@ the band to its columns and taps.
 
 ## Status
 
-The design is **not signed off**. It is routed to GDS at full size (four
-chains, 30 SRAM macros), and its layout and timing checks pass, but the
-clock tree misses its insertion delay and skew targets, and the sign-off
-command's rtl check stands open as a fault of the command. Every open item
-is listed in signoff/pending with its figure.
+The design is **not signed off**. Release 1.0 is commit 2425e3d, tagged
+v1.0: the best routed database, not a signed-off one. `make signoff`, run
+once from a clean checkout of commit 257c68f (the same RTL, constraints,
+flow and layout; 2425e3d adds only the record of that run and the CI time
+record), ended in SIGNOFF OPEN: 26 checks passed, DRC among them at 0
+violations on its 198 windows, and the open ones are the sign-off command's
+rtl check, a fault of the command, and the project's clock check, whose
+insertion delay and skew miss their targets after four attempts at the
+clock tree. Every open item is listed in signoff/pending with its figure.
+The command's release run (`--release`) on commit 2425e3d was started and
+did not finish before this release was landed; its outcome is not recorded.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| setup WNS at SS, with OCV | >= 0 ps | +21.8 ps at SS in the functional mode (+310.6 ps in shift) | sign-off run, commit ec81fcf |
-| hold at SS and FF | >= 0 ps | +18.1 ps at SS, +5.0 ps at FF, both modes | sign-off run, commit ec81fcf |
-| core clock skew | <= 60 ps | **81.3 ps, not met** | `make clock-skew`, sign-off parasitics, commit ec81fcf |
-| clock insertion delay | <= 380 ps | **398.7 ps, not met** (474.8 ps before) | `make clock-skew`, sign-off parasitics, commit ec81fcf |
-| port flops from the mean clock arrival | <= 30 ps | 13.5 ps | `make clock-skew`, commit ec81fcf |
-| SLVT share of logic instances | <= 35% | 0.2% (trunk and tap padding only) | `make slvt-share`, commit ec81fcf |
-| static IR drop per rail | <= 3% | 2.93% on VDD, 1.81% on VSS, at 263.0 mW (macro power an estimate) | sign-off run, commit ec81fcf |
-| rule report: shapes on reserved tracks | 0 | 0 | `make rule-report`, commit ec81fcf |
-| rule report: trunk and grid shapes within spacing of reserved tracks | 0 | 0 | `make rule-report`, commit ec81fcf |
-| rule report: trunk wire off M6 and M7 | 0 | 0 (22 before) | `make rule-report`, commit ec81fcf |
-| rule report: listed cells without padding | 0 | 0 | `make rule-report`, commit ec81fcf |
-| router violations | 0 | 0 | routing step and sign-off run, commit ec81fcf |
-| DRC beyond the kit's stock markers | 0 | not judged on this layout (0 on 198 of 988 windows of the layout before) | sign-off run, commit 1ae8294 |
-| LVS, equivalence | pass | pass, pass | sign-off run, commit ec81fcf |
-| sustained pixel rate | >= 1.45 Gpixel/s | 1.4514 Gpixel/s | bench workload, sign-off run, commit ec81fcf |
-| die area at RTL freeze | <= 94,000 um2 | 93,629 um2 (373.68 x 250.56 um) | sign-off run, commit ec81fcf |
+| setup WNS at SS, with OCV | >= 0 ps | +21.8 ps at SS in the functional mode (+310.6 ps in shift) | make signoff, commit 257c68f |
+| hold at SS and FF | >= 0 ps | +18.1 ps at SS, +5.0 ps at FF, both modes | make signoff, commit 257c68f |
+| core clock skew | <= 60 ps | **81.3 ps, not met** | `make clock-skew`, sign-off parasitics, make signoff, commit 257c68f |
+| clock insertion delay | <= 380 ps | **398.7 ps, not met** (474.8 ps before) | `make clock-skew`, sign-off parasitics, make signoff, commit 257c68f |
+| port flops from the mean clock arrival | <= 30 ps | 13.5 ps | `make clock-skew` in make signoff, commit 257c68f |
+| SLVT share of logic instances | <= 35% | 0.2% (trunk and tap padding only) | `make slvt-share` in make signoff, commit 257c68f |
+| static IR drop per rail | <= 3% | 2.93% on VDD, 1.81% on VSS, at 263.0 mW (macro power an estimate) | make signoff, commit 257c68f |
+| rule report: shapes on reserved tracks | 0 | 0 | `make rule-report` in make signoff, commit 257c68f |
+| rule report: trunk and grid shapes within spacing of reserved tracks | 0 | 0 | `make rule-report` in make signoff, commit 257c68f |
+| rule report: trunk wire off M6 and M7 | 0 | 0 (22 before) | `make rule-report` in make signoff, commit 257c68f |
+| rule report: listed cells without padding | 0 | 0 | `make rule-report` in make signoff, commit 257c68f |
+| router violations | 0 | 0 | routing step and make signoff, commit 257c68f |
+| DRC beyond the kit's stock markers | 0 | 0 on the 198 windows that the command samples (of 988) | make signoff, commit 257c68f |
+| LVS, equivalence | pass | pass, pass | make signoff, commit 257c68f |
+| sustained pixel rate | >= 1.45 Gpixel/s | 1.4514 Gpixel/s | bench workload, make signoff, commit 257c68f |
+| die area at RTL freeze | <= 94,000 um2 | 93,629 um2 (373.68 x 250.56 um) | make signoff, commit 257c68f |
 | utilization at the floorplan | 62% | 62.0% | `make floorplan` |
 
-The figures come from commit ec81fcf, whose layout the later commits leave
-unchanged, with the sign-off command's layout, timing, power and
-equivalence checks run on that layout in one run (runs/signoff_2.rst,
-recorded in runs/signoff.csv). The function checks (bench, coverage,
-mutants) run in CI on every landing. The whole command was not run as one,
-and `make signoff` was not run from a clean checkout: a first whole run on
-this layout was stopped when the machine ran out of memory, and the DRC
-check, run on its own after it, did not finish in the time left.
+Every figure in the table comes from the whole sign-off run of
+`make signoff` from a clean checkout of commit 257c68f (runs/signoff_3.rst,
+recorded in runs/signoff.csv), whose layout is that of commit ec81fcf,
+rebuilt by make. Rebuilt again from a
+clean checkout of 2425e3d on a replaced machine, the layout gave the same
+rule report, SLVT share and view clock tables.
 The run table and a record of each decisive run are in [runs/](runs/), and
 short summaries of timing, IR drop and the rule report in doc/.
 
@@ -94,9 +98,12 @@ Open:
   flat vector numbered from the other end, so eleven registers seem to
   change; it stands in signoff/pending as a fault of the command, and the
   equivalence proof stands in (runs/rtl_check.rst).
-- The whole sign-off command was not run as one on this layout, and
-  `make signoff` was not run from a clean checkout. Release 1.0 and the
-  command's release run are not made.
+- `make signoff` from a clean checkout of 257c68f ended in SIGNOFF OPEN
+  (rtl and clock-skew open, above); release 1.0 (2425e3d, v1.0) is
+  therefore not signed off. The command's `--release` run on it was not
+  finished, so its outcome is not recorded.
+- The CI run takes about 32 minutes against an aim of 30
+  (runs/ci_time.rst).
 - DRC reads the deck on a sample of the die's windows, and the SRAM
   macros' power and IR drop are estimates from their Liberty views and the
   specification's 1.5 mW per macro (3 mW per strip bank). The macros have
