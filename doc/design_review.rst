@@ -273,7 +273,7 @@ fault gone. Bench runs are named by their ``+test`` argument.
        left the equivalence proof of the routed netlist undecided, so the
        gates stay single.
      - ``make clock-skew`` on the routed database, which lists the cells
-       from the tap down for the latest and earliest sinks (398.7 ps of insertion and 81.3 ps of skew with the sign-off run's parasitics, both open, commit ec81fcf)
+       from the tap down for the latest and earliest sinks (398.7 ps of insertion and 81.3 ps of skew with the sign-off run's parasitics, both open, in make signoff from a clean checkout of commit 257c68f, release 1.0)
    * - k
      - Trunk nets dropped to M4 and M5 where a neighbour blocked M6, in 22
        shapes, because the detailed router picks the layers of its first
@@ -309,3 +309,19 @@ fault gone. Bench runs are named by their ``+test`` argument.
        outcome.
      - bench run ``reload``, with the upper-bank load back in traffic, in
        both simulators
+
+Status at release 1.0
+---------------------
+
+In the whole sign-off run of ``make signoff`` from a clean checkout of
+commit 257c68f (run record: third sign-off run), which carries the layout
+of release 1.0: the bench check passed 16 of 16 runs, which include every
+bench run named above; ``make four-state`` (row 8), ``make rule-report``
+(rows b, i, k: 0 on every count) and the slack check (rows 9, 12, 13: 48
+of 48) passed; ``make clock-skew`` (rows 10, h, j) failed on insertion
+398.7 ps and skew 81.3 ps, with bank hold at FF met; the rtl check (row l)
+stands open as a fault of the command and the equivalence check passed.
+The labeller unit test (row g) and ``make rule-report-fault`` run in CI.
+Row 11 names the first synthesis, a run of its own, and row 17 needs none.
+The four-state simulator's run of ``reload`` (row m) is the one in the run
+record of that case, not a run of the release.

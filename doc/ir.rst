@@ -9,6 +9,11 @@ netlist at the typical corner, with the macros' fixed power added
 (power description, Macro power), and the supplies are ideal on the 18 M9
 pin straps of each net.
 
+Release 1.0 (commit 2425e3d, tag v1.0) carries this layout. The same
+figures came from the whole sign-off run of ``make signoff`` from a clean
+checkout of commit 257c68f (run record: third sign-off run), which rebuilt
+this layout from the repository.
+
 .. list-table::
    :header-rows: 1
 

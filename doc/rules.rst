@@ -8,6 +8,11 @@ rule-report`` (``scripts/rule_report.tcl``), reads the routed database and
 counts what breaks them. Every count must be zero, and each is seen to fail
 on the planted database of ``make rule-report-fault``.
 
+Release 1.0 (commit 2425e3d, tag v1.0) carries this layout. The same
+figures came from the whole sign-off run of ``make signoff`` from a clean
+checkout of commit 257c68f (run record: third sign-off run), which rebuilt
+this layout from the repository.
+
 .. list-table::
    :header-rows: 1
 

@@ -10,6 +10,11 @@ its layout and timing checks in one run (``--only`` with the slack, clocks,
 electrical, constraint, power, drop, routing, LVS and equivalence checks),
 whose row is in runs/signoff.csv.
 
+Release 1.0 (commit 2425e3d, tag v1.0) carries this layout. The same
+figures came from the whole sign-off run of ``make signoff`` from a clean
+checkout of commit 257c68f (run record: third sign-off run), which rebuilt
+this layout from the repository.
+
 Worst slack
 -----------
 
