@@ -325,3 +325,9 @@ The labeller unit test (row g) and ``make rule-report-fault`` run in CI.
 Row 11 names the first synthesis, a run of its own, and row 17 needs none.
 The four-state simulator's run of ``reload`` (row m) is the one in the run
 record of that case, not a run of the release.
+The command's release run on a clean checkout of commit 2425e3d (release
+1.0) passed every check but rtl, with the same bench and slack figures,
+and the rtl check (row l) failed on the same fault of the command, since a
+release run counts a listed fault as a failure. On the database rebuilt for
+that run, ``make rule-report`` gave 0 on every count and ``make clock-skew``
+failed with the same figures.

@@ -13,6 +13,8 @@ Release 1.0 (commit 2425e3d, tag v1.0) carries this layout. The same
 figures came from the whole sign-off run of ``make signoff`` from a clean
 checkout of commit 257c68f (run record: third sign-off run), which rebuilt
 this layout from the repository.
+The command's release run on a clean checkout of 2425e3d gave the same
+power and drop (run record: third sign-off run, Release run).
 
 .. list-table::
    :header-rows: 1

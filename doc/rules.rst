@@ -12,6 +12,9 @@ Release 1.0 (commit 2425e3d, tag v1.0) carries this layout. The same
 figures came from the whole sign-off run of ``make signoff`` from a clean
 checkout of commit 257c68f (run record: third sign-off run), which rebuilt
 this layout from the repository.
+On the database that a clean checkout of 2425e3d rebuilt for the command's
+release run, ``make rule-report`` gave the same four zeros (run record:
+third sign-off run, Release run).
 
 .. list-table::
    :header-rows: 1

@@ -140,6 +140,10 @@ The last row is ``signoff run signoff/ephraim_tld.toml --only rtl`` with
 signoff 1.6d on the routed layout of commit ec81fcf, tried again because
 the command had been updated: the same eleven registers and the same
 unpartnered ``u_pix_in.pixel_out[59]``, so the row stays open.
+The command's release run on a clean checkout of commit 2425e3d (release
+1.0, run record: third sign-off run) ran the check once more with signoff
+1.6d and gave the same report, and as a release run it counted the listed
+row as a failure (``FAIL  rtl  5 of 6 items passed``).
 
 In each passing run one compare point of 95,447
 (``u_verifier.boundary[0][10]``) rests on 64 random runs of 20,000 cycles.

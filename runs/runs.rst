@@ -115,3 +115,12 @@ empty where the stage was not reached.
      - 0
      - 0 on 198 windows
      - 21,356
+   * - release run (``--release``), commit 2425e3d (release 1.0)
+     - 4
+     - GDS, whole sign-off run in release mode
+     - 0
+     - 0
+     - +5
+     - 0
+     - 0 on 198 windows
+     - 21,356

@@ -55,7 +55,53 @@ and ``make slvt-share`` 0.2% of 135,645 logic cells.
 Release run
 -----------
 
-``signoff run signoff/ephraim_tld.toml --release -j 6`` was started on that
-rebuilt checkout of 2425e3d. Lock, size, structure and crossings had passed
-when the run was stopped unfinished, to land the release; its outcome is not
-recorded. With rtl and clock-skew open, the release bars cannot pass.
+The machine was replaced again before the release run, so the run began
+from a clean checkout of 2425e3d (tag v1.0) with an empty build folder.
+``make gds`` and ``make views`` rebuilt the layout and the views in 7
+minutes, and every view check passed. ``signoff lock`` in that checkout
+gave LOCK PASS. Then
+``signoff run signoff/ephraim_tld.toml --release -j 6 --out build/signoff/release``
+ran alone on the machine for 1 h 46 min. Its largest process held 17.7 GB,
+and the machine's available memory was never below 13.3 GB.
+
+Verdict of the command::
+
+   SIGNOFF FAIL ephraim_tld (not signed off): 28 passed; failed: rtl;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+A release run shows the row of signoff/pending beside a failed check but
+still counts the check as failed, so the rtl check, whose fault in the
+command is listed there, fails the release. It is
+also the fresh attempt at that row with signoff 1.6d, and it gave the same
+report as before::
+
+   FAIL  rtl          5 of 6 items passed, 6348 s
+           fail registers: 11 of 30926 registers' next states differ from
+           the RTL: u_normalizer.pixel_out[55], u_normalizer.stream[10],
+           u_normalizer.stream[2], u_normalizer.stream[3], ...
+           note: 1 registers of the final netlist have no partner:
+           u_pix_in.pixel_out[59]
+
+Every other check passed, lock, goals and record included. The figures
+are those of the ``make signoff`` run above to the last digit that the
+command writes: setup +21.781 ps and hold +4.974 ps (FF), 262.99 mW,
+2.93% IR drop on VDD, bench 16 of 16 at 1.4514 Gpixel/s, gate simulation
+24 of 24, mutants 96.67% (100% in control logic), coverage 98.46% of lines
+and 96.94% of branches, and DRC::
+
+   PASS  drc          3 of 3 items passed, 6193 s
+           note: the deck ran on 198 of the die's 988 windows; --seed draws others
+           note: 111794 markers lie in 13 rules that stock blocks break too,
+           and are not judged
+
+The release run does not run the project's own checks. On the same rebuilt
+database, ``make clock-skew`` with the release run's SS parasitics failed
+again with the same figures (insertion 398.7 ps against 380 ps, skew
+81.3 ps against 60 ps; port registers within 13.5 ps of the mean and no
+bank with negative hold at FF), ``make rule-report`` gave 0 on all four
+counts, and ``make slvt-share`` 0.2%. The four-state, scan-shift and
+floorplan target checks were not rerun on this rebuild.
+
+Release 1.0 is therefore not signed off: the rtl check fails on a fault of
+the command, with the equivalence proof standing in, and the clock
+insertion delay and skew miss their targets.

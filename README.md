@@ -27,8 +27,11 @@ violations on its 198 windows, and the open ones are the sign-off command's
 rtl check, a fault of the command, and the project's clock check, whose
 insertion delay and skew miss their targets after four attempts at the
 clock tree. Every open item is listed in signoff/pending with its figure.
-The command's release run (`--release`) on commit 2425e3d was started and
-did not finish before this release was landed; its outcome is not recorded.
+The command's release run (`signoff run --release`) on a clean checkout of
+commit 2425e3d, rebuilt by make on a replaced machine, ended in SIGNOFF
+FAIL: 28 checks passed with the same figures, and the rtl check failed,
+since a release run counts its listed fault as a failure
+(runs/signoff_3.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -97,11 +100,12 @@ Open:
 - The sign-off command's rtl check reads the normalizer's stream delay as a
   flat vector numbered from the other end, so eleven registers seem to
   change; it stands in signoff/pending as a fault of the command, and the
-  equivalence proof stands in (runs/rtl_check.rst).
+  equivalence proof stands in (runs/rtl_check.rst). The release run tried
+  it again with the same result.
 - `make signoff` from a clean checkout of 257c68f ended in SIGNOFF OPEN
-  (rtl and clock-skew open, above); release 1.0 (2425e3d, v1.0) is
-  therefore not signed off. The command's `--release` run on it was not
-  finished, so its outcome is not recorded.
+  (rtl and clock-skew open, above), and the command's release run on
+  2425e3d in SIGNOFF FAIL (rtl); release 1.0 (2425e3d, v1.0) is therefore
+  not signed off.
 - The CI run takes about 32 minutes against an aim of 30
   (runs/ci_time.rst).
 - DRC reads the deck on a sample of the die's windows, and the SRAM
