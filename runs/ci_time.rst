@@ -232,11 +232,65 @@ The CI run of the landing at commit 445e6c2, on a clean checkout of main,
 passed in 1,923 s (32 min); its per-step times were not kept, since the CI
 system keeps output only for a failed run.
 
-The 30-minute aim is not met. The routed step sets the time: the flow
-reaches the routed design in about six minutes, and the router's ten strips
-then take 25 to 27 minutes on a quiet machine (1,620 s of the routed step
-in the quiet run) and over half an hour on a busy one. No order of the
-other steps can shorten that.
+On that machine the 30-minute aim was not met. The routed step sets the
+time: the flow reaches the routed design in about six minutes, and the
+router's ten strips then take 25 to 27 minutes on a quiet machine (1,620 s
+of the routed step in the quiet run) and over half an hour on a busy one.
+No order of the other steps can shorten that.
+
+Replaced machine
+----------------
+
+The machine was replaced before the release run. The CI run of the landing
+at commit c98d1ae passed in 756 s (13 min), again without per-step times.
+A clean clone of the same commit, run with an empty home folder and without
+the package step after the release run had ended, passed all 15 steps in
+1,522 s (25 min). Its first ten minutes shared the machine with three short
+layout checks of the release database. The largest process held 9.5 GB.
+
+.. list-table:: Step times on the replaced machine, commit c98d1ae (s)
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - unit-tests
+     - 387
+   * - unit-faults
+     - 182
+   * - function
+     - 963
+   * - synthesis
+     - 36
+   * - four-state
+     - 13
+   * - four-state-fault
+     - 49
+   * - placement
+     - 73
+   * - floorplan-targets
+     - 11
+   * - early
+     - 434
+   * - clock-tree
+     - 85
+   * - routing
+     - 109
+   * - routed
+     - 1,219
+   * - scan-shift
+     - 10
+   * - scan-shift-fault
+     - 13
+   * - equivalence
+     - 51
+   * - whole run
+     - 1,522 (25 min)
+
+Both runs on this machine meet the aim. The routed step still sets the
+time, and the difference from the earlier machine is the machine's, since
+the script and the flow did not change between commits 445e6c2 and
+c98d1ae. The 756 s of the landing's run were not reproduced here, and
+their cause is not known.
 
 What failed or went unchecked
 -----------------------------

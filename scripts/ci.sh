@@ -136,9 +136,11 @@ lanes+=($!)
   step synthesis -- make synth SYNTH_THREADS=$synth_threads
 
   # four-state run after reset, and its planted fault
+  # Each planted fault runs only after its clean run has passed, and must fail exactly where it
+  # was planted, so that a check broken for another reason cannot pass as a caught fault.
   {
     step four-state synthesis -- make four-state -o $netlist
-    step four-state-fault -- fails "FOUR-STATE FAIL" make four-state-fault SYNTH_THREADS=$synth_threads
+    step four-state-fault four-state -- fails "FOUR-STATE FAIL: 2 of 2 runs" make four-state-fault SYNTH_THREADS=$synth_threads
   } &
 
   step placement synthesis -- make place THREADS=$flow_threads
@@ -157,7 +159,7 @@ lanes+=($!)
   # The two share the scan build folder, so they run one after the other.
   {
     step scan-shift routing -- make scan-shift
-    step scan-shift-fault routing -- fails "SCAN FAIL" make scan-shift-fault
+    step scan-shift-fault scan-shift -- fails "SCAN FAIL: 1 of 16 chains" make scan-shift-fault
   } &
 
   # the last netlist against the RTL

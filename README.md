@@ -88,6 +88,9 @@ Closed:
   run after reset, the rule report, the SLVT share, and clock skew,
   insertion, port flops and bank hold; each is seen to fail on a planted
   fault
+- CI within its 30-minute aim on the present machine: 25 minutes from a
+  clean clone of commit c98d1ae, and 13 minutes in the CI run of its
+  landing (runs/ci_time.rst)
 
 Open:
 
@@ -106,8 +109,6 @@ Open:
   (rtl and clock-skew open, above), and the command's release run on
   2425e3d in SIGNOFF FAIL (rtl); release 1.0 (2425e3d, v1.0) is therefore
   not signed off.
-- The CI run takes about 32 minutes against an aim of 30
-  (runs/ci_time.rst).
 - DRC reads the deck on a sample of the die's windows, and the SRAM
   macros' power and IR drop are estimates from their Liberty views and the
   specification's 1.5 mW per macro (3 mW per strip bank). The macros have
@@ -133,9 +134,9 @@ through every chain of the routed netlist and its planted fault; and
 equivalence of the routed netlist with the RTL. Steps that do not read each
 other's results run side by side, at pinned thread counts, and the run
 closes with a count of passed and failed steps. From a clean clone of
-commit 58ca855 all 15 steps passed in 37 minutes (51 minutes for commit
-0b10d2d on a machine that ran a sign-off run beside it; 78 minutes before
-the steps ran side by side).
+commit c98d1ae on the present machine all 15 steps passed in 25 minutes
+(37 minutes for commit 58ca855 on the machine before, 78 minutes there
+before the steps ran side by side; runs/ci_time.rst).
 
 `make signoff` builds the layout to GDS and the hand-off views, runs the
 whole sign-off command and then the project's own checks, and passes only
@@ -152,7 +153,10 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make slvt-share-fault` and `make clock-skew-fault`. The last three pass
 only when their check fails on the planted fault with the expected message;
 `make four-state-fault` and `make scan-shift-fault` end in the check's own
-failure, which CI requires. Each stage reruns only when the content of its
+failure. CI runs each of them only after its clean run has passed, and
+requires the failure of the planted fault (`FOUR-STATE FAIL: 2 of 2 runs`,
+`SCAN FAIL: 1 of 16 chains`); run alone, they do not check the clean run
+first. Each stage reruns only when the content of its
 inputs changes.
 
 Required tools:
