@@ -286,7 +286,12 @@ layout checks of the release database. The largest process held 9.5 GB.
    * - whole run
      - 1,522 (25 min)
 
-Both runs on this machine meet the aim. The routed step still sets the
+A clean clone of commit c81ae7b, whose script runs each planted fault only
+after its clean run has passed, then passed all 15 steps in 1,609 s
+(27 min) with nothing else running; its routed step took 1,361 s and its
+function step 921 s.
+
+Every run on this machine met the aim. The routed step still sets the
 time, and the difference from the earlier machine is the machine's, since
 the script and the flow did not change between commits 445e6c2 and
 c98d1ae. The 756 s of the landing's run were not reproduced here, and
