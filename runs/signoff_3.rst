@@ -102,6 +102,22 @@ bank with negative hold at FF), ``make rule-report`` gave 0 on all four
 counts, and ``make slvt-share`` 0.2%. The four-state, scan-shift and
 floorplan target checks were not rerun on this rebuild.
 
+Second DRC draw
+---------------
+
+The command samples 198 of the die's 988 windows for DRC. On the same
+rebuilt database of 2425e3d,
+``signoff run signoff/ephraim_tld.toml --only drc --seed 2 -j 12 --out build/signoff/drc_seed2``
+drew another 198 and passed in 1,174 s::
+
+   PASS  drc          3 of 3 items passed, 1174 s
+           note: the deck ran on 198 of the die's 988 windows; --seed draws others
+           note: 114193 markers lie in 16 rules that stock blocks break too,
+           and are not judged
+
+The two draws can overlap, so together they cover at most 396 windows.
+The other windows were not checked.
+
 Release 1.0 is therefore not signed off: the rtl check fails on a fault of
 the command, with the equivalence proof standing in, and the clock
 insertion delay and skew miss their targets.

@@ -47,7 +47,7 @@ since a release run counts its listed fault as a failure
 | rule report: trunk wire off M6 and M7 | 0 | 0 (22 before) | `make rule-report` in make signoff, commit 257c68f |
 | rule report: listed cells without padding | 0 | 0 | `make rule-report` in make signoff, commit 257c68f |
 | router violations | 0 | 0 | routing step and make signoff, commit 257c68f |
-| DRC beyond the kit's stock markers | 0 | 0 on the 198 windows that the command samples (of 988) | make signoff, commit 257c68f |
+| DRC beyond the kit's stock markers | 0 | 0 on the 198 windows that the command samples (of 988), and 0 on a second draw of 198 | make signoff, commit 257c68f; `--only drc --seed 2` on commit 2425e3d |
 | LVS, equivalence | pass | pass, pass | make signoff, commit 257c68f |
 | sustained pixel rate | >= 1.45 Gpixel/s | 1.4514 Gpixel/s | bench workload, make signoff, commit 257c68f |
 | die area at RTL freeze | <= 94,000 um2 | 93,629 um2 (373.68 x 250.56 um) | make signoff, commit 257c68f |
@@ -109,7 +109,8 @@ Open:
   (rtl and clock-skew open, above), and the command's release run on
   2425e3d in SIGNOFF FAIL (rtl); release 1.0 (2425e3d, v1.0) is therefore
   not signed off.
-- DRC reads the deck on a sample of the die's windows, and the SRAM
+- DRC reads the deck on a sample of the die's windows (two draws of 198
+  of 988, which can overlap, both clean), and the SRAM
   macros' power and IR drop are estimates from their Liberty views and the
   specification's 1.5 mW per macro (3 mW per strip bank). The macros have
   no layout in the kit, so the GDS holds them as empty cells.
