@@ -82,12 +82,13 @@ report as before::
            note: 1 registers of the final netlist have no partner:
            u_pix_in.pixel_out[59]
 
-Every other check passed, lock, goals and record included. The figures
-are those of the ``make signoff`` run above to the last digit that the
-command writes: setup +21.781 ps and hold +4.974 ps (FF), 262.99 mW,
-2.93% IR drop on VDD, bench 16 of 16 at 1.4514 Gpixel/s, gate simulation
-24 of 24, mutants 96.67% (100% in control logic), coverage 98.46% of lines
-and 96.94% of branches, and DRC::
+Every other check passed, lock, goals and record included. The 14 figures
+of the record row in runs/signoff.csv, compared one by one with the release
+run's report, are the same to the digits that the row holds. The release
+run gave setup +21.781 ps and hold +4.974 ps (FF), 262.99 mW, 2.93% IR
+drop on VDD, bench 16 of 16 at 1.4514 Gpixel/s, gate simulation 24 of 24,
+mutants 96.67% (100% in control logic), coverage 98.46% of lines and
+96.94% of branches, as make signoff did, and DRC::
 
    PASS  drc          3 of 3 items passed, 6193 s
            note: the deck ran on 198 of the die's 988 windows; --seed draws others
@@ -102,21 +103,41 @@ bank with negative hold at FF), ``make rule-report`` gave 0 on all four
 counts, and ``make slvt-share`` 0.2%. The four-state, scan-shift and
 floorplan target checks were not rerun on this rebuild.
 
-Second DRC draw
----------------
+More DRC draws
+--------------
 
 The command samples 198 of the die's 988 windows for DRC. On the same
-rebuilt database of 2425e3d,
-``signoff run signoff/ephraim_tld.toml --only drc --seed 2 -j 12 --out build/signoff/drc_seed2``
-drew another 198 and passed in 1,174 s::
+rebuilt database of 2425e3d, three more draws ran one after the other,
+``signoff run signoff/ephraim_tld.toml --only drc --seed N -j 12 --out build/signoff/drc_seedN``
+with N = 2, 3 and 4, and each passed:
 
-   PASS  drc          3 of 3 items passed, 1174 s
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Result
+     - Stock markers (rules), not judged
+     - Time (s)
+   * - 2
+     - PASS, 3 of 3 items
+     - 114,193 (16)
+     - 1,174
+   * - 3
+     - PASS, 3 of 3 items
+     - 113,365 (14)
+     - 1,261
+   * - 4
+     - PASS, 3 of 3 items
+     - 113,855 (14)
+     - 1,212
+
+::
+
+   PASS  drc          3 of 3 items passed, 1212 s
            note: the deck ran on 198 of the die's 988 windows; --seed draws others
-           note: 114193 markers lie in 16 rules that stock blocks break too,
-           and are not judged
 
-The two draws can overlap, so together they cover at most 396 windows.
-The other windows were not checked.
+The draws can overlap, so with the release run's own draw they cover at
+most 792 windows. The other windows were not checked.
 
 Release 1.0 is therefore not signed off: the rtl check fails on a fault of
 the command, with the equivalence proof standing in, and the clock

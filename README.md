@@ -47,18 +47,19 @@ since a release run counts its listed fault as a failure
 | rule report: trunk wire off M6 and M7 | 0 | 0 (22 before) | `make rule-report` in make signoff, commit 257c68f |
 | rule report: listed cells without padding | 0 | 0 | `make rule-report` in make signoff, commit 257c68f |
 | router violations | 0 | 0 | routing step and make signoff, commit 257c68f |
-| DRC beyond the kit's stock markers | 0 | 0 on the 198 windows that the command samples (of 988), and 0 on a second draw of 198 | make signoff, commit 257c68f; `--only drc --seed 2` on commit 2425e3d |
+| DRC beyond the kit's stock markers | 0 | 0 on the 198 windows that the command samples (of 988), and 0 on three more draws of 198 | make signoff, commit 257c68f; `--only drc --seed` 2, 3 and 4 on commit 2425e3d |
 | LVS, equivalence | pass | pass, pass | make signoff, commit 257c68f |
 | sustained pixel rate | >= 1.45 Gpixel/s | 1.4514 Gpixel/s | bench workload, make signoff, commit 257c68f |
 | die area at RTL freeze | <= 94,000 um2 | 93,629 um2 (373.68 x 250.56 um) | make signoff, commit 257c68f |
 | utilization at the floorplan | 62% | 62.0% | `make floorplan` |
 
-Every figure in the table comes from the whole sign-off run of
+Every figure in the table but the extra DRC draws comes from the whole sign-off run of
 `make signoff` from a clean checkout of commit 257c68f (runs/signoff_3.rst,
 recorded in runs/signoff.csv), whose layout is that of commit ec81fcf,
 rebuilt by make. Rebuilt again from a
-clean checkout of 2425e3d on a replaced machine, the layout gave the same
-rule report, SLVT share and view clock tables.
+clean checkout of 2425e3d on each of two replaced machines, the layout gave
+the same rule report, SLVT share and view clock tables, and the release run
+gave the same figures for every check that it shares with make signoff.
 The run table and a record of each decisive run are in [runs/](runs/), and
 short summaries of timing, IR drop and the rule report in doc/.
 
@@ -109,8 +110,8 @@ Open:
   (rtl and clock-skew open, above), and the command's release run on
   2425e3d in SIGNOFF FAIL (rtl); release 1.0 (2425e3d, v1.0) is therefore
   not signed off.
-- DRC reads the deck on a sample of the die's windows (two draws of 198
-  of 988, which can overlap, both clean), and the SRAM
+- DRC reads the deck on a sample of the die's windows (four draws of 198
+  of 988, which can overlap, all clean), and the SRAM
   macros' power and IR drop are estimates from their Liberty views and the
   specification's 1.5 mW per macro (3 mW per strip bank). The macros have
   no layout in the kit, so the GDS holds them as empty cells.
