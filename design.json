@@ -10,6 +10,7 @@
     "rtl/tld_clock_gate.sv",
     "rtl/tld_divider.sv",
     "rtl/tld_eroder.sv",
+    "rtl/tld_gated_register.sv",
     "rtl/tld_labeller.sv",
     "rtl/tld_lamp_out.sv",
     "rtl/tld_normalizer.sv",

@@ -83,6 +83,18 @@ module tld_labeller
     logic [11:0] x_min;
   } record_t;
 
+  // a blob's folded record, without the pixel count, which no later stage reads
+  typedef struct packed {
+    logic        stream;
+    logic        tag;
+    logic        flagged;
+    logic [23:0] strong_sum;
+    logic [11:0] y_max;
+    logic [11:0] y_min;
+    logic [11:0] x_max;
+    logic [11:0] x_min;
+  } fold_t;
+
   typedef enum logic [1:0] {
     LoopIdle,
     LoopMembers,
@@ -295,18 +307,15 @@ module tld_labeller
     end
   end
 
-  logic table_data_clk;
-
-  tld_clock_gate u_table_data_gate (
+  tld_gated_register #(
+    .Width (32)
+  ) u_table_data (
     .clk         (clk),
     .enable      (final_write),
     .test_enable (test_enable),
-    .gated_clk   (table_data_clk)
+    .d           (final_data),
+    .q           (table_data)
   );
-
-  always_ff @(posedge table_data_clk) begin
-    table_data <= final_data;
-  end
 
   // track reads and fill the window
   logic [33:0] fetch_data;
@@ -675,21 +684,15 @@ module tld_labeller
   end
 
   for (genvar k = 0; k < RunDepth; k++) begin : g_run_entry
-    logic       entry_clk;
-    run_entry_t entry;
-
-    tld_clock_gate u_gate (
+    tld_gated_register #(
+      .Width ($bits(run_entry_t))
+    ) u_entry (
       .clk         (clk),
       .enable      (run_push && run_write == 2'(k)),
       .test_enable (test_enable),
-      .gated_clk   (entry_clk)
+      .d           (run_new),
+      .q           (run_queue[k])
     );
-
-    always_ff @(posedge entry_clk) begin
-      entry <= run_new;
-    end
-
-    assign run_queue[k] = entry;
   end
 
   // count frames still closing
@@ -842,21 +845,15 @@ module tld_labeller
 
   for (genvar s = 0; s < 2; s++) begin : g_limits_stream
     for (genvar t = 0; t < 2; t++) begin : g_limits_tag
-      logic    limits_clk;
-      limits_t latched;
-
-      tld_clock_gate u_gate (
+      tld_gated_register #(
+        .Width ($bits(limits_t))
+      ) u_latched (
         .clk         (clk),
         .enable      (line_ends && ending_frames[s] <= 8'd1 && line_stream == 1'(s) && frame_tag[s] == 1'(t)),
         .test_enable (test_enable),
-        .gated_clk   (limits_clk)
+        .d           (limits[s]),
+        .q           (frame_limits[s][t])
       );
-
-      always_ff @(posedge limits_clk) begin
-        latched <= limits[s];
-      end
-
-      assign frame_limits[s][t] = latched;
     end
   end
 
@@ -1213,35 +1210,26 @@ module tld_labeller
   end
 
   for (genvar k = 0; k < UpdateDepth; k++) begin : g_update_entry
-    logic    entry_clk;
-    update_t entry;
-
-    tld_clock_gate u_gate (
+    tld_gated_register #(
+      .Width ($bits(update_t))
+    ) u_entry (
       .clk         (clk),
       .enable      (update_push && !update_full && update_write == 1'(k)),
       .test_enable (test_enable),
-      .gated_clk   (entry_clk)
+      .d           (update_new),
+      .q           (update_queue[k])
     );
-
-    always_ff @(posedge entry_clk) begin
-      entry <= update_new;
-    end
-
-    assign update_queue[k] = entry;
   end
 
-  logic write_clk;
-
-  tld_clock_gate u_write_gate (
+  tld_gated_register #(
+    .Width ($bits(record_t))
+  ) u_write (
     .clk         (clk),
     .enable      (update_pipe_valid[2]),
     .test_enable (test_enable),
-    .gated_clk   (write_clk)
+    .d           (modify_out),
+    .q           (feature_wdata)
   );
-
-  always_ff @(posedge write_clk) begin
-    feature_wdata <= modify_out;
-  end
 
   always_ff @(posedge clk) begin
     update_pipe[0] <= update_head;
@@ -1474,27 +1462,21 @@ module tld_labeller
     end
   end
 
-  logic members_clk;
-
-  tld_clock_gate u_members_gate (
+  tld_gated_register #(
+    .Width (Labels)
+  ) u_members (
     .clk         (clk),
     .enable      (loop_state == LoopMembers || (loop_state == LoopRead && close_issue)),
     .test_enable (test_enable),
-    .gated_clk   (members_clk)
+    .d           ((loop_state == LoopMembers) ? (label_valid[loop_stream] & compare_match[loop_stream]) : members_left),
+    .q           (members)
   );
-
-  always_ff @(posedge members_clk) begin
-    members <= (loop_state == LoopMembers) ? (label_valid[loop_stream] & compare_match[loop_stream])
-                                           : members_left;
-  end
 
   // fold member records
   record_t read_record;
-  record_t fold;
+  fold_t   fold;
+  fold_t   fold_next;
   logic    fold_done;
-  logic    fold_stream;
-  logic    fold_tag;
-  logic    fold_flagged;
   logic    result_stream [3];
   logic    result_tag [3];
   logic    result_flagged [3];
@@ -1512,30 +1494,34 @@ module tld_labeller
     end
   end
 
-  logic fold_clk;
+  always_comb begin
+    fold_next.stream  = result_stream[2];
+    fold_next.tag     = result_tag[2];
+    fold_next.flagged = result_flagged[2];
+    if (close_pipe_first[2]) begin
+      fold_next.x_min      = read_record.x_min;
+      fold_next.x_max      = read_record.x_max;
+      fold_next.y_min      = read_record.y_min;
+      fold_next.y_max      = read_record.y_max;
+      fold_next.strong_sum = read_record.strong_sum;
+    end else begin
+      fold_next.x_min      = (read_record.x_min < fold.x_min) ? read_record.x_min : fold.x_min;
+      fold_next.x_max      = (read_record.x_max > fold.x_max) ? read_record.x_max : fold.x_max;
+      fold_next.y_min      = (read_record.y_min < fold.y_min) ? read_record.y_min : fold.y_min;
+      fold_next.y_max      = (read_record.y_max > fold.y_max) ? read_record.y_max : fold.y_max;
+      fold_next.strong_sum = read_record.strong_sum + fold.strong_sum;
+    end
+  end
 
-  tld_clock_gate u_fold_gate (
+  tld_gated_register #(
+    .Width ($bits(fold_t))
+  ) u_fold (
     .clk         (clk),
     .enable      (close_pipe_valid[2]),
     .test_enable (test_enable),
-    .gated_clk   (fold_clk)
+    .d           (fold_next),
+    .q           (fold)
   );
-
-  always_ff @(posedge fold_clk) begin
-    if (close_pipe_first[2]) begin
-      fold <= read_record;
-    end else begin
-      fold.x_min  <= (read_record.x_min < fold.x_min) ? read_record.x_min : fold.x_min;
-      fold.x_max  <= (read_record.x_max > fold.x_max) ? read_record.x_max : fold.x_max;
-      fold.y_min  <= (read_record.y_min < fold.y_min) ? read_record.y_min : fold.y_min;
-      fold.y_max  <= (read_record.y_max > fold.y_max) ? read_record.y_max : fold.y_max;
-      fold.pixels <= read_record.pixels + fold.pixels;
-      fold.strong_sum <= read_record.strong_sum + fold.strong_sum;
-    end
-    fold_stream  <= result_stream[2];
-    fold_tag     <= result_tag[2];
-    fold_flagged <= result_flagged[2];
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1566,8 +1552,8 @@ module tld_labeller
 
   // Load the check every cycle, because only the cycle after fold_done is used
   always_ff @(posedge clk) begin
-    check_stream <= fold_stream;
-    check_pass   <= !fold_flagged && (fold.strong_sum != 24'd0);
+    check_stream <= fold.stream;
+    check_pass   <= !fold.flagged && (fold.strong_sum != 24'd0);
     check_width  <= 13'(fold.x_max) - 13'(fold.x_min);
     check_height <= 13'(fold.y_max) - 13'(fold.y_min);
     check_box[0] <= fold.x_min;
@@ -1575,7 +1561,7 @@ module tld_labeller
     check_box[2] <= fold.y_min;
     check_box[3] <= fold.y_max;
     check_strong <= (fold.strong_sum > 24'd255) ? 8'd255 : fold.strong_sum[7:0];
-    check_limits <= frame_limits[fold_stream][fold_tag];
+    check_limits <= frame_limits[fold.stream][fold.tag];
   end
 
   always_comb begin
@@ -1617,34 +1603,30 @@ module tld_labeller
     end
   end
 
-  logic out_clk [2];
-
-  tld_clock_gate u_out_front_gate (
-    .clk         (clk),
-    .enable      (out_take || (out_push && out_count == 2'd0)),
-    .test_enable (test_enable),
-    .gated_clk   (out_clk[0])
-  );
-
-  tld_clock_gate u_out_back_gate (
-    .clk         (clk),
-    .enable      (out_push && (out_count == 2'd2 || (out_count == 2'd1 && !out_take))),
-    .test_enable (test_enable),
-    .gated_clk   (out_clk[1])
-  );
-
   blob_t out_first;
   blob_t out_second;
 
   // Load the front from the new item unless the back moves up, because a front
   // that is taken with nothing behind it is left unused
-  always_ff @(posedge out_clk[0]) begin
-    out_first <= (out_count == 2'd2) ? out_second : out_new;
-  end
+  tld_gated_register #(
+    .Width ($bits(blob_t))
+  ) u_out_front (
+    .clk         (clk),
+    .enable      (out_take || (out_push && out_count == 2'd0)),
+    .test_enable (test_enable),
+    .d           ((out_count == 2'd2) ? out_second : out_new),
+    .q           (out_first)
+  );
 
-  always_ff @(posedge out_clk[1]) begin
-    out_second <= out_new;
-  end
+  tld_gated_register #(
+    .Width ($bits(blob_t))
+  ) u_out_back (
+    .clk         (clk),
+    .enable      (out_push && (out_count == 2'd2 || (out_count == 2'd1 && !out_take))),
+    .test_enable (test_enable),
+    .d           (out_new),
+    .q           (out_second)
+  );
 
   assign out_item[0] = out_first;
   assign out_item[1] = out_second;
@@ -1699,6 +1681,6 @@ module tld_labeller
 
   logic unused;
   assign unused = ^{head_pixel, fetch_data[33:24+LabelBits], feature_rdata[127:96], mask_in.x,
-                    fold.pixels, event_second.merge, modify_in.y_max};
+                    read_record.pixels, event_second.merge, modify_in.y_max};
 
 endmodule

@@ -60,17 +60,26 @@ module tld_normalizer
   );
 
   // delay the pixel fields to match
-  logic [5:0]  marks  [Latency];
-  logic        stream [Latency];
-  logic [11:0] x      [Latency];
-  logic [11:0] y      [Latency];
+  logic [5:0]  marks  [1:Latency-1];
+  logic        stream [1:Latency-1];
+  logic [11:0] x      [1:Latency-1];
+  logic [11:0] y      [1:Latency-1];
 
-  assign marks[0]  = {pixel_in.valid, pixel_in.sol, pixel_in.eol, pixel_in.sof, pixel_in.eof, pixel_in.abort};
-  assign stream[0] = pixel_in.stream;
-  assign x[0]      = pixel_in.x;
-  assign y[0]      = pixel_in.y;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marks[1] <= '0;
+    end else begin
+      marks[1] <= {pixel_in.valid, pixel_in.sol, pixel_in.eol, pixel_in.sof, pixel_in.eof, pixel_in.abort};
+    end
+  end
 
-  for (genvar stage = 1; stage < Latency; stage++) begin : g_delay
+  always_ff @(posedge clk) begin
+    stream[1] <= pixel_in.stream;
+    x[1]      <= pixel_in.x;
+    y[1]      <= pixel_in.y;
+  end
+
+  for (genvar stage = 2; stage < Latency; stage++) begin : g_delay
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         marks[stage] <= '0;

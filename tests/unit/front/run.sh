@@ -59,7 +59,7 @@ if [ ! -f "$kit_cells" ]; then
 fi
 sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$kit_cells" > "$build/cells_lvt.v"
 
-memories=("$root"/rtl/tld_sram_*.sv "$root"/rtl/tld_regfile_*.sv "$root"/rtl/tld_clock_gate.sv "$root"/models/*.v
+memories=("$root"/rtl/tld_sram_*.sv "$root"/rtl/tld_regfile_*.sv "$root"/rtl/tld_clock_gate.sv "$root"/rtl/tld_gated_register.sv "$root"/models/*.v
           "$build/cells_lvt.v")
 
 declare -A sources

@@ -31,6 +31,7 @@ sources=(
   "$root/rtl/tld_sram_256x34.sv"
   "$root/rtl/tld_sram_256x128.sv"
   "$root/rtl/tld_clock_gate.sv"
+  "$root/rtl/tld_gated_register.sv"
   "$build/cells_lvt.v"
   "$root/models/fakeram7_256x34.v"
   "$root/models/fakeram_256x128.v"
@@ -42,7 +43,7 @@ echo "labeller: lint"
 verilator --lint-only -Wall "$root/tests/unit/labeller/lint.vlt" \
   "$root/rtl/tld_pkg.sv" "$root/rtl/tld_labeller.sv" \
   "$root/rtl/tld_sram_256x34.sv" "$root/rtl/tld_sram_256x128.sv" \
-  "$root/rtl/tld_clock_gate.sv" "$build/gate_ports.sv" \
+  "$root/rtl/tld_clock_gate.sv" "$root/rtl/tld_gated_register.sv" "$build/gate_ports.sv" \
   "$root/models/fakeram7_256x34.v" "$root/models/fakeram_256x128.v" \
   --top-module tld_labeller
 
