@@ -135,21 +135,35 @@ unit-tests:
 	tests/unit/tracker/run.sh
 
 # Scan shift through every chain of a gate netlist
+# Each clean run leaves a pass mark beside its inputs, and its planted fault runs only
+# after it, so that a check that fails for another reason cannot pass as a caught fault.
 SCAN_NETLIST ?= $(BUILD)/final.v
+SCAN_PASS    := $(SCAN_NETLIST).scan_shift.pass
 .PHONY: scan-shift scan-shift-fault four-state four-state-fault
-scan-shift:
+scan-shift: $(SCAN_PASS)
+
+$(SCAN_PASS): $(SCAN_NETLIST) scripts/scan_shift.py
+	@rm -f $@
 	scripts/scan_shift.py $(SCAN_NETLIST)
+	@touch $@
 
 # The same with one flop bypassed in a copy of the netlist, which must fail
-scan-shift-fault:
+scan-shift-fault: $(SCAN_PASS)
 	scripts/scan_shift.py --fault $(SCAN_NETLIST)
 
 # Four-state run after reset, on the RTL and the synthesized netlist
-four-state: $(SYNTH_NETLIST)
+FOUR_STATE_PASS := build/four_state/clean.pass
+
+four-state: $(FOUR_STATE_PASS)
+
+$(FOUR_STATE_PASS): $(SYNTH_NETLIST) $(RTL_FILES) $(wildcard models/*.v) scripts/four_state.sh tests/four_state/four_state_tb.sv
+	@rm -f $@
 	scripts/four_state.sh
+	@mkdir -p $(dir $@)
+	@touch $@
 
 # The same with the tracker's live bits left without reset, which must fail
-four-state-fault:
+four-state-fault: $(FOUR_STATE_PASS)
 	scripts/four_state.sh --fault
 
 # GDS of the final layout, merged with the kit's cell layouts

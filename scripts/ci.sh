@@ -140,7 +140,7 @@ lanes+=($!)
   # was planted, so that a check broken for another reason cannot pass as a caught fault.
   {
     step four-state synthesis -- make four-state -o $netlist
-    step four-state-fault four-state -- fails "FOUR-STATE FAIL: 2 of 2 runs" make four-state-fault SYNTH_THREADS=$synth_threads
+    step four-state-fault four-state -- fails "FOUR-STATE FAIL: 2 of 2 runs" make four-state-fault -o $netlist SYNTH_THREADS=$synth_threads
   } &
 
   step placement synthesis -- make place THREADS=$flow_threads
