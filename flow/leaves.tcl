@@ -53,7 +53,7 @@ proc connect_supplies {inst} {
 }
 
 # Pick a clock gate's size from the number of leaf buffers that it drives
-set gate_sizes {1 ICGx3_ASAP7_75t_L 1000 ICGx5_ASAP7_75t_L}
+set gate_sizes {1 ICGx3_ASAP7_75t_SL 1000 ICGx5_ASAP7_75t_SL}
 
 proc gate_master {count} {
   global gate_sizes
@@ -129,8 +129,8 @@ proc add_gate_leaves {max_count max_span} {
 # Drive the free registers in compact groups, each through one leaf buffer, as behind the
 # clock gates. Returns the clock pins that the taps then drive: these leaf buffers, the
 # clock gates and the banks' clock pins.
-set leaf_master      BUFx6f_ASAP7_75t_L
-set wide_leaf_master BUFx12f_ASAP7_75t_L
+set leaf_master      BUFx6f_ASAP7_75t_SL
+set wide_leaf_master BUFx12f_ASAP7_75t_SL
 set leaf_cells       {}
 
 proc add_leaf_buffers {sinks max_count max_span} {
@@ -173,7 +173,7 @@ proc add_leaf_buffers {sinks max_count max_span} {
 # compact group, so every leaf buffer is the same depth below its tap as those of the clock
 # gates, which hang on the tap themselves. A bank's clock pin gets a branch buffer of its
 # own, at the pin, since a bank is too large for its pin to share a group's centre.
-set branch_master BUFx16f_ASAP7_75t_L
+set branch_master BUFx16f_ASAP7_75t_SL
 
 proc add_branch_buffers {tap_nets max_count max_span} {
   global branch_master leaf_cells

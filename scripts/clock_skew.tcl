@@ -137,6 +137,19 @@ proc clock_path {pin_name} {
   return $cells
 }
 
+# Time the trunk at the input and output of each tap
+set tap_inputs {}
+set tap_outputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clk_trunk_tap_* [$inst getName]]} {
+    lappend tap_inputs [lindex [rise_arrival clk [get_pins "[$inst getName]/A"] slow] 1]
+    lappend tap_outputs [lindex [rise_arrival clk [get_pins "[$inst getName]/Y"] slow] 1]
+  }
+}
+if {$tap_outputs == {}} {
+  error "clock: no taps of clk in the database"
+}
+
 # Find the mean arrival of each clock over its registers, midway between early and late
 # Macros are left out of the mean, as the constraints' port budgets do.
 set means [dict create]
@@ -256,6 +269,11 @@ puts $report "Clock report for $database, SS setup corner and FF hold corner"
 puts $report "[dict size $clock_sinks] clk sinks, $macro_count of them macro clock pins"
 result [expr {$insertion <= $insertion_limit}] [format "clk insertion %.1f ps at %s, limit %.0f ps" $insertion [lindex $latest 0] $insertion_limit]
 result [expr {$skew <= $skew_limit}] [format "clk skew %.1f ps, earliest %.1f ps at %s, limit %.0f ps" $skew [lindex $earliest 1] [lindex $earliest 0] $skew_limit]
+set line [format "clk trunk to %d taps, tap inputs %.1f to %.1f ps, tap outputs %.1f to %.1f ps" [llength $tap_outputs] \
+  [tcl::mathfunc::min {*}$tap_inputs] [tcl::mathfunc::max {*}$tap_inputs] \
+  [tcl::mathfunc::min {*}$tap_outputs] [tcl::mathfunc::max {*}$tap_outputs]]
+puts "clock: $line"
+puts $report $line
 foreach clock {clk reg_clk} {
   set line [format "%s mean register arrival %.1f ps" $clock [dict get $means $clock]]
   puts "clock: $line"
