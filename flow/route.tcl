@@ -30,7 +30,7 @@ foreach inst $delay_buffers {
 estimate_parasitics -global_routing
 repair_timing -setup -max_utilization 85
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -max_utilization 85
+repair_timing -hold -hold_margin 10 -max_utilization 85
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/route_congestion_repair.rpt
 
