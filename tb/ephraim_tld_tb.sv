@@ -162,12 +162,20 @@ module ephraim_tld_tb;
     end
   end
 
+  // register port timing
+  // The host launches reg_req and the access fields 1.8 ns after a rising edge of reg_clk and
+  // captures reg_ack and reg_rdata 1.8 ns before the next one, at the port's input and output
+  // delays. A bench that drives or reads the port on the edge itself races the port flops, and
+  // the four-state simulator and Verilator resolved that race a reg_clk cycle apart.
+  localparam real RegisterPeriodNs = 4.0;
+  localparam real PortDelayNs = 1.8;
+
   // register clock, 4 ns, with its own phase
   initial begin
     #(1.237 + (seed % 7) * 0.311);
     forever begin
-      #2.0 reg_clk = 1;
-      #2.0 reg_clk = 0;
+      #(RegisterPeriodNs / 2.0) reg_clk = 1;
+      #(RegisterPeriodNs / 2.0) reg_clk = 0;
     end
   end
 
@@ -177,9 +185,47 @@ module ephraim_tld_tb;
     $display("ERROR: [%0t ns, cycle %0d] %s", $realtime, cycle, text);
   endfunction
 
+  // acknowledgement latency as the host sees it
+  int     ack_count = 0;
+  int     ack_edges [int];
+  longint ack_cycles_low = 0;
+  longint ack_cycles_high = 0;
+  int     access_edges_low = 0;
+  int     access_edges_high = 0;
+
+  function automatic void note_latency(int edges, longint cycles, int access_edges);
+    if (ack_count == 0 || cycles < ack_cycles_low) ack_cycles_low = cycles;
+    if (ack_count == 0 || cycles > ack_cycles_high) ack_cycles_high = cycles;
+    if (ack_count == 0 || access_edges < access_edges_low) access_edges_low = access_edges;
+    if (ack_count == 0 || access_edges > access_edges_high) access_edges_high = access_edges;
+    if (ack_edges.exists(edges)) ack_edges[edges]++;
+    else ack_edges[edges] = 1;
+    ack_count++;
+  endfunction
+
+  function automatic void show_latency();
+    string counts;
+    int low;
+    int high;
+    counts = "";
+    low = 0;
+    high = 0;
+    foreach (ack_edges[edges]) begin
+      if (counts == "") low = edges;
+      high = edges;
+      counts = {counts, $sformatf(" %0d (%0d)", edges, ack_edges[edges])};
+    end
+    $display("bench: reg_ack latency %0d to %0d reg_clk cycles, %0d to %0d clk cycles, over %0d accesses",
+             low, high, ack_cycles_low, ack_cycles_high, ack_count);
+    $display("bench: accesses by reg_ack latency in reg_clk cycles:%s", counts);
+    $display("bench: access %0d to %0d reg_clk cycles from reg_req rising to reg_ack seen low",
+             access_edges_low, access_edges_high);
+  endfunction
+
   task automatic finish_run();
     if (finished) return;
     finished = 1;
+    show_latency();
     if (board != null) errors += board.errors;
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -269,14 +315,19 @@ module ephraim_tld_tb;
     end
   end
 
-  // register port protocol checks
-  bit        sample_ack;
-  bit        sample_req;
-  bit        sample_we;
-  bit [31:0] sample_rdata;
-  int        request_age;
+  // host capture and protocol checks
+  logic        host_ack;
+  logic [31:0] host_rdata;
+  bit          sample_ack;
+  bit          sample_req;
+  bit          sample_we;
+  bit [31:0]   sample_rdata;
+  int          request_age;
 
   always @(posedge reg_clk) begin
+    #(RegisterPeriodNs - PortDelayNs);
+    host_ack = reg_ack;
+    host_rdata = reg_rdata;
     if (!reg_rst_n || reg_reset_active) begin
       sample_ack = 0;
       sample_req = 0;
@@ -303,33 +354,47 @@ module ephraim_tld_tb;
     end
   end
 
+  // wait for the host's next launch time
+  task automatic host_launch();
+    @(posedge reg_clk);
+    #(PortDelayNs);
+  endtask
+
   // register access as the host performs it
   task automatic reg_access(bit write, bit [15:0] address, bit [31:0] data, output bit [31:0] read_data,
                             input bit apply = 1, input bit abandon_on_reset = 0);
     int waited;
+    int ack_waited;
     longint request_cycle;
+    longint ack_cycles;
     read_data = '0;
-    @(posedge reg_clk);
-    reg_addr <= address;
-    reg_we <= write;
-    reg_wdata <= data;
-    reg_req <= 1'b1;
+
+    // raise the request
+    host_launch();
+    reg_addr = address;
+    reg_we = write;
+    reg_wdata = data;
+    reg_req = 1'b1;
     request_cycle = cycle;
+
+    // wait for reg_ack
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      host_launch();
       waited++;
       if (abandon_on_reset && reg_reset_active) begin
-        reg_req <= 1'b0;
+        reg_req = 1'b0;
         return;
       end
       if (waited > 20000) begin
         fail($sformatf("register access to %04h got no reg_ack", address));
-        reg_req <= 1'b0;
+        reg_req = 1'b0;
         return;
       end
-    end while (reg_ack !== 1'b1);
-    read_data = reg_rdata;
+    end while (host_ack !== 1'b1);
+    read_data = host_rdata;
+    ack_waited = waited;
+    ack_cycles = cycle - request_cycle;
     if (write && apply && model != null) begin
       if (address >= 16'h0100 && address < 16'h0200 && address[3:0] == 3 && data[31]) begin
         if (model.last_sof_cycle[0] >= request_cycle - 64 || model.last_sof_cycle[1] >= request_cycle - 64) begin
@@ -339,16 +404,19 @@ module ephraim_tld_tb;
       end
       model.reg_write(cycle, address, data, request_cycle);
     end
-    reg_req <= 1'b0;
+
+    // lower the request and wait for reg_ack to fall
+    reg_req = 1'b0;
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      host_launch();
       waited++;
       if (waited > 1000) begin
         fail($sformatf("reg_ack stayed high after reg_req fell (address %04h)", address));
         return;
       end
-    end while (reg_ack === 1'b1);
+    end while (host_ack === 1'b1);
+    note_latency(ack_waited, ack_cycles, ack_waited + waited);
     accesses++;
   endtask
 
@@ -449,9 +517,15 @@ module ephraim_tld_tb;
   endtask
 
   // pixel pins
+  // Pixels and the core reset release change 280 ps after the rising edge of clk, at the pixel
+  // port's input delay. Driven on the edge itself, they reached the block's input flops one cycle
+  // sooner in Verilator than in the four-state simulator.
+  localparam real PixelDelayNs = 0.28;
+
   task automatic drive_idle(int cycles);
     repeat (cycles) begin
       @(posedge clk);
+      #(PixelDelayNs);
       pix_valid <= 1'b0;
       pix_sol <= 1'b0;
       pix_eol <= 1'b0;
@@ -462,6 +536,7 @@ module ephraim_tld_tb;
 
   task automatic drive_pixel(bit stream, bit [29:0] rgb, bit sol, bit eol, bit sof, bit eof);
     @(posedge clk);
+    #(PixelDelayNs);
     pix_valid <= 1'b1;
     pix_data <= rgb;
     pix_stream <= stream;
@@ -514,9 +589,10 @@ module ephraim_tld_tb;
     if (board != null) board.reset();
   endtask
 
-  // the release goes out with the next edge, together with whatever the caller drives there
+  // the release goes out after the next edge, together with whatever the caller drives there
   task automatic core_reset_release();
     @(posedge clk);
+    #(PixelDelayNs);
     rst_n <= 1'b1;
   endtask
 
@@ -533,9 +609,10 @@ module ephraim_tld_tb;
     reg_req <= 1'b0;
   endtask
 
+  // the release goes out at the host's launch time, together with whatever the caller drives there
   task automatic reg_reset_release();
-    @(posedge reg_clk);
-    reg_rst_n <= 1'b1;
+    host_launch();
+    reg_rst_n = 1'b1;
     reg_reset_active = 0;
   endtask
 
@@ -992,16 +1069,16 @@ module ephraim_tld_tb;
   // reg_rst_n falls half a reg_clk cycle after an edge, and reg_ack must be low after the next edge.
   task automatic test_reset_held_ack();
     int waited;
-    @(posedge reg_clk);
-    reg_addr <= 16'h0000;
-    reg_we <= 1'b0;
-    reg_req <= 1'b1;
+    host_launch();
+    reg_addr = 16'h0000;
+    reg_we = 1'b0;
+    reg_req = 1'b1;
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      host_launch();
       waited++;
-    end while (reg_ack !== 1'b1 && waited < 2000);
-    if (reg_ack !== 1'b1) fail("bench sequence: the read before the register reset got no reg_ack");
+    end while (host_ack !== 1'b1 && waited < 2000);
+    if (host_ack !== 1'b1) fail("bench sequence: the read before the register reset got no reg_ack");
     repeat (3) @(posedge reg_clk);
     $display("bench: register reset with reg_ack high");
     reg_reset_assert();

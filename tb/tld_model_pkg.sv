@@ -1681,9 +1681,7 @@ package tld_model_pkg;
       group.records = outcome.records;
       group.freed_ids = outcome.freed_ids;
       fresh_numbers.delete();
-      current = group;
-      foreach (held_records[i]) match(held_records[i]);
-      current = null;
+      foreach (held_records[i]) match(held_records[i], group);
       check_group(group);
     endfunction
 
@@ -1923,11 +1921,11 @@ package tld_model_pkg;
         held_records.push_back(data);
         return;
       end
-      match(data);
+      match(data, current);
     endfunction
 
-    // compare one record with the open group
-    function void match(bit [127:0] data);
+    // compare one record with a group
+    function void match(bit [127:0] data, tld_record_group group);
       int s;
       int lamp;
       model_box_t box;
@@ -1939,8 +1937,8 @@ package tld_model_pkg;
       box.y_min = data[80:69];
       box.y_max = data[68:57];
       found = -1;
-      foreach (current.records[i]) begin
-        if (!current.records[i].matched && box_equal(current.records[i].box, box)) begin
+      foreach (group.records[i]) begin
+        if (!group.records[i].matched && box_equal(group.records[i].box, box)) begin
           found = i;
           break;
         end
@@ -1948,44 +1946,44 @@ package tld_model_pkg;
       if (found < 0) begin
         fail($sformatf("unexpected record: %s", record_text(data)));
         if (!trial) begin
-          foreach (current.records[i]) begin
-            if (!current.records[i].matched) $display("       expected: %s", record_text(current.records[i].data));
+          foreach (group.records[i]) begin
+            if (!group.records[i].matched) $display("       expected: %s", record_text(group.records[i].data));
           end
         end
         return;
       end
-      current.records[found].matched = 1;
+      group.records[found].matched = 1;
       matched++;
       begin
         bit [127:0] expected;
         bit [127:0] mask;
         int id;
-        expected = current.records[found].data;
+        expected = group.records[found].data;
         mask = {128{1'b1}};
         mask[126:121] = '0;
         mask[120:105] = '0;
-        if (current.score_free) mask[28:13] = '0;
+        if (group.score_free) mask[28:13] = '0;
         if ((data & mask) != (expected & mask)) begin
           fail($sformatf("record differs\n       got:      %s\n       expected: %s",
                          record_text(data), record_text(expected)));
         end
-        if (current.score_free) begin
+        if (group.score_free) begin
           int score;
           int model_score;
           score = $signed(data[28:13]);
           model_score = $signed(expected[28:13]);
-          if (score != model_score && score != ModelScoreNone && !(score inside {current.extra_scores})) begin
+          if (score != model_score && score != ModelScoreNone && !(score inside {group.extra_scores})) begin
             fail($sformatf("score %0d is neither the model's %0d nor any candidate's: %s",
                            score, model_score, record_text(data)));
           end
         end
-        id = current.records[found].lamp_id;
+        id = group.records[found].lamp_id;
         if (map_lamp[s].exists(id)) begin
           if (map_lamp[s][id] != lamp) begin
             fail($sformatf("lamp changed its number from %0d: %s", map_lamp[s][id], record_text(data)));
           end
         end else begin
-          if (!current.records[found].fresh) begin
+          if (!group.records[found].fresh) begin
             fail($sformatf("first record of a lamp that is not new: %s", record_text(data)));
           end
           if (used[s][lamp]) begin
