@@ -107,24 +107,29 @@ Below each tap every register is two cells deep:
      - First cell below the tap
      - Second cell
    * - free register
-     - branch buffer, BUFx16f LVT, for at most 12 leaf buffers within 25 um
-     - leaf buffer, BUFx6f LVT, for at most 12 registers within 15 um
+     - branch buffer, BUFx16f SLVT, for at most 12 leaf buffers within 25 um
+     - leaf buffer, BUFx6f SLVT, for at most 12 registers within 15 um
    * - gated register
-     - its clock gate, ICGx3, or ICGx5 where it drives several leaf buffers
-     - leaf buffer of the gate, BUFx6f for a gate of up to 12 registers,
-       else BUFx12f for at most 24 within 30 um
+     - its clock gate, ICGx3 SLVT, or ICGx5 SLVT where it drives two leaf
+       buffers
+     - leaf buffer of the gate, BUFx6f SLVT
    * - bank
      - branch buffer of its own, beside the clock pin
      - the bank's clock pin
 
-Each clock gate of the RTL stays single and stands at the centre of its
-leaf buffers, where a branch buffer would stand for free registers, and it
-hangs on its tap directly. A gated register is then as deep as a free one,
-and the tree builder has nothing to pad. Its only work on the core clock is
-gone, and it builds the small tree of ``reg_clk``. Copies of the gates, one
-for each compact group of registers, made the gated branches as fast as the
-free ones, but the equivalence proof of the routed netlist did not close
-with them (runs/, second clock tree), so the project does without.
+No clock gate of the RTL drives more than twelve registers, the size of one
+leaf group. A register wider than that stands behind a copied gate for each
+slice of at most twelve bits (``tld_gated_register``), all with the same
+enable, so every copy has its partner in the RTL and the equivalence proof
+pairs them. Each gate stands at the centre of its leaf buffers, where a
+branch buffer would stand for free registers, and it hangs on its tap
+directly. A gated register is then as deep as a free one, and the tree
+builder has nothing to pad. Its only work on the core clock is gone, and it
+builds the small tree of ``reg_clk``.
+
+Every cell below the taps is SLVT, like the trunk, because the two cells
+below a tap took up to 120 ps in LVT against the 90 ps of the budget. They
+are about 3,400 cells, and the SLVT share stays far below its limit.
 
 A bank's clock pin is one leaf cell ahead of its registers, which helps the
 hold of its inputs.

@@ -6,9 +6,10 @@ requirements and the plan alone. Each fault in the table was shown with a
 concrete failing case, and the plan was changed before any RTL was written.
 Rows 1 to 17 come from that review. Rows a to f come from a second reading of
 the fixed plan, row g from the first synthesis, rows h and i from the
-first clock tree, and rows j to m from the first whole sign-off run and the
-runs that followed it. The last column names the test or run that must show the
-fault gone. Bench runs are named by their ``+test`` argument.
+first clock tree, rows j to m from the first whole sign-off run and the
+runs that followed it, and rows n to p from the runs of release 1.0. The
+last column names the test or run that must show the fault gone. Bench
+runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -309,6 +310,46 @@ fault gone. Bench runs are named by their ``+test`` argument.
        outcome.
      - bench run ``reload``, with the upper-bank load back in traffic, in
        both simulators
+   * - n
+     - Each labeller clock gate of more than one leaf group (64 members
+       registers, 75 of the fold, 96 of the feature write, and 32 to 58
+       elsewhere) drove stronger leaf buffers across up to 60 um, so its
+       registers hung about 107 ps below their tap, where free registers
+       hang about 55 ps. Insertion was 398.7 ps and skew 81.3 ps at SS.
+       Copies made by the flow closed the clock but had no partner in the
+       RTL, and the equivalence proof of the routed netlist did not end.
+     - serious
+     - The RTL copies every gate of more than twelve registers, one copy
+       for each slice of at most twelve (``tld_gated_register``), with the
+       same enable. Each copy drives one leaf buffer like the small gates,
+       and every cell below the taps is SLVT.
+     - ``make clock-skew`` in ``make signoff``; ``make equiv`` and the
+       sign-off equiv and rtl checks on the routed netlist
+   * - o
+     - The sign-off rtl check read the normalizer's stream delay, an
+       unpacked array whose stage 0 was a continuous copy of the input, as
+       one flat vector numbered from the other end. Eleven registers seemed
+       to change and ``u_pix_in.pixel_out[59]`` had no partner, so the
+       check stood open as a fault of the command.
+     - minor
+     - The four delay arrays start at stage 1, loaded from the input in
+       their own ``always_ff`` blocks, a form that the check reads stage by
+       stage.
+     - sign-off rtl check, in full with its random runs, in ``make
+       signoff`` and the release run
+   * - p
+     - The testbench drove ``reg_req`` and read ``reg_ack`` on the
+       ``reg_clk`` edge on which the port flops sample, and drove pixels on
+       the ``clk`` edge. Verilator let the request in one edge early and the
+       four-state simulator did not, so the two simulators disagreed by one
+       ``reg_clk`` cycle on every access, and the port was never tested as
+       a host drives it.
+     - minor
+     - The bench drives the port inputs and samples its outputs at the
+       constraints' port delays (1.8 ns on the register port, 280 ps into
+       the pixel port) and prints the acknowledgement latency of each run.
+     - every bench run in both simulators: 6 to 7 ``reg_clk`` cycles to
+       ``reg_ack`` in each, and the same outcome of ``reload``
 
 Status at release 1.0
 ---------------------

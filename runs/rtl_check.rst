@@ -90,6 +90,19 @@ already has this form, and the reading splits it into one vector for each
 stage. This change was tested on a copy of the RTL only, because the RTL is
 frozen.
 
+The change applied
+------------------
+
+The RTL change set of release 1.1 (commit a0689e2) applies this form. The
+report line above is its reason. The four delay arrays are declared from
+stage 1, stage 1 is loaded from ``pixel_in`` in its own ``always_ff``
+blocks with the reset of ``marks`` kept, and the loop starts at stage 2. The
+rtl check then passed in full on the routed layout of the new RTL, its random
+runs included, and the ``ephraim_tld:rtl`` row left ``signoff/pending``. The
+command's equiv and rtl checks are again the sign-off ones. ``make equiv``
+stays as CI's proof of the routed netlist against the RTL, since CI does not
+run the command's rtl check.
+
 Runs
 ----
 
@@ -154,3 +167,13 @@ full check. The changed copy also passed the command's design check (14 of 14
 items).
 Its bench, gate-level simulation and equivalence proof were not run, and the
 equivalence proof of the frozen RTL was not repeated for this record.
+
+On the new RTL, ``signoff run signoff/ephraim_tld.toml --only rtl,equiv -j 3``
+on the routed layout of the flow at commit eedd12a passed both checks:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 104 s
+   PASS  rtl          7 of 7 items passed, 818 s
+           note: not a full proof: 1 of 95447 compare points rest on 20000 random cycles (u_verifier.boundary[0][10])
+           note: nothing fails under the pending row ephraim_tld:rtl in signoff 1.6d: remove the row if its fault is mended

@@ -1,0 +1,24 @@
+Releases
+========
+
+A release is named by its commit. A tag made in a checkout does not travel
+with the repository, so no record rests on one. Each release is judged by
+``make signoff`` from a clean checkout of its commit and by the sign-off
+command's release run (``signoff run signoff/ephraim_tld.toml --release``)
+on a clean checkout of the same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - ``make signoff``
+     - ``--release``
+     - What changed
+   * - 1.0
+     - 2425e3d
+     - SIGNOFF OPEN (commit 257c68f, same layout): rtl open as a fault of
+       the command, clock insertion 398.7 ps and skew 81.3 ps not met
+     - SIGNOFF FAIL: 28 passed, rtl failed on its listed fault
+     - first full-size routed database with hand-off views (third sign-off
+       run record)

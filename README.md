@@ -155,11 +155,10 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make slvt-share-fault` and `make clock-skew-fault`. The last three pass
 only when their check fails on the planted fault with the expected message;
 `make four-state-fault` and `make scan-shift-fault` end in the check's own
-failure. CI runs each of them only after its clean run has passed, and
-requires the failure of the planted fault (`FOUR-STATE FAIL: 2 of 2 runs`,
-`SCAN FAIL: 1 of 16 chains`); run alone, they do not check the clean run
-first. Each stage reruns only when the content of its
-inputs changes.
+failure, and each runs only after its clean run has passed, also when run
+alone. CI further requires the failure of the planted fault
+(`FOUR-STATE FAIL: 2 of 2 runs`, `SCAN FAIL: 1 of 16 chains`). Each stage
+reruns only when the content of its inputs changes.
 
 Required tools:
 
