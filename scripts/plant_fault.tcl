@@ -150,14 +150,14 @@ switch $kind {
     foreach inst [$block getInsts] {
       if {[string match SDFH* [[$inst getMaster] getName]] && [$inst findITerm CLK] != "NULL"} {
         set net [[$inst findITerm CLK] getNet]
-        if {$net != "NULL" && [string match clknet* [$net getName]]} {
+        if {$net != "NULL" && [string match clk_leaf_* [$net getName]]} {
           set flop $inst
           break
         }
       }
     }
     if {$flop == ""} {
-      error "fault: no register on a leaf clock net"
+      error "fault: no register on a leaf net of clk"
     }
     set clock_pin [$flop findITerm CLK]
     set net [$clock_pin getNet]
