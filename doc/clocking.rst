@@ -153,32 +153,34 @@ The budget at SS keeps 20 ps of the 380 ps target in hand.
 
    * - Stage
      - Budget at SS
-     - Measured, routed (commit ec81fcf)
+     - Measured, routed (release 1.1)
    * - clock pin to tap outputs, trunk only
      - at most 270 ps
-     - 238.2 to 296.0 ps, the latest where a weaker tap buffer slows a tap
+     - 222.4 to 258.4 ps at the tap inputs, 246.5 to 299.8 ps at the tap
+       outputs, the latest where a weaker tap buffer slows a tap
    * - padding at a tap's output
      - whatever brings the tap to the latest tap's mean
-     - 0 to 63.7 ps
+     - 29.2 ps above the latest sink
    * - tap output to the registers, two cells and their wires
      - at most 90 ps
-     - 39.0 to 81.4 ps on a tap's mean, 111.0 ps at the worst register
+     - 72.3 ps below the padding at the latest sink
    * - insertion, total
      - at most 360 ps
-     - 384.4 ps, not met (398.7 ps with the sign-off run's parasitics)
+     - 367.5 ps, within the 380 ps target but not the budget's 20 ps in
+       hand
    * - skew over every core register and macro clock pin
      - at most 60 ps
-     - 77.9 ps, not met (81.3 ps with the sign-off run's parasitics)
+     - 47.6 ps
    * - trunk delay per 100 um, buffered M6 and M7
      - at most 42 ps (290 ps over 685 um)
      - 34.8 ps for SLVT BUFx12f at a 150 um span
 
-The measured figures come from ``make clock-skew`` with parasitics
-extracted from the routed database by the kit's extraction rules. The
-latest registers sit behind the four labeller clock gates of 64 registers
-each: the gate hangs 65 ps below its tap, because it drives its leaf
-buffers across 60 um, and its leaf buffers take another 42 ps. The free
-registers of the same taps are two cells and about 55 ps below theirs.
+The measured figures come from ``make clock-skew`` in the whole sign-off
+run of ``make signoff`` from a clean checkout of commit b57a262, with the
+parasitics that the sign-off command extracted from the routed database.
+The latest sink is a register behind a copied fold gate, whose tap was
+padded by one stage. The earliest is a labeller table macro's clock pin,
+one cell below a tap that the balancing weakened, as banks are on purpose.
 
 The project's own script, ``make clock-skew``, measures insertion and skew,
 since the sign-off command does not. For the latest and the earliest sink it

@@ -274,7 +274,10 @@ runs are named by their ``+test`` argument.
        left the equivalence proof of the routed netlist undecided, so the
        gates stay single.
      - ``make clock-skew`` on the routed database, which lists the cells
-       from the tap down for the latest and earliest sinks (398.7 ps of insertion and 81.3 ps of skew with the sign-off run's parasitics, both open, in make signoff from a clean checkout of commit 257c68f, release 1.0)
+       from the tap down for the latest and earliest sinks (367.5 ps of
+       insertion and 47.6 ps of skew with the sign-off run's parasitics, both
+       met, in make signoff from a clean checkout of commit b57a262, release
+       1.1, after row n; 398.7 ps and 81.3 ps in release 1.0)
    * - k
      - Trunk nets dropped to M4 and M5 where a neighbour blocked M6, in 22
        shapes, because the detailed router picks the layers of its first
@@ -350,6 +353,20 @@ runs are named by their ``+test`` argument.
        the pixel port) and prints the acknowledgement latency of each run.
      - every bench run in both simulators: 6 to 7 ``reg_clk`` cycles to
        ``reg_ack`` in each, and the same outcome of ``reload``
+
+Status at release 1.1
+---------------------
+
+In the whole sign-off run of ``make signoff`` from a clean checkout of
+commit b57a262 (run record: fourth sign-off run), which carries the layout
+of release 1.1, the command gave SIGNOFF PASS and every project check
+passed: the bench check 16 of 16 runs in Verilator, every bench run named
+above included (row p), ``make four-state`` (row 8), ``make rule-report``
+(rows b, i, k: 0 on every count), the slack check (rows 9, 12, 13: 48 of 48),
+``make clock-skew`` (rows 10, h, j, n: insertion 367.5 ps, skew 47.6 ps,
+bank hold at FF met), and the rtl check in full (row o). The four-state
+simulator's bench runs (row p) are those of ``make bench-sim`` in the run
+record of the testbench's port timing, not a run of the release.
 
 Status at release 1.0
 ---------------------

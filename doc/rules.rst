@@ -8,20 +8,16 @@ rule-report`` (``scripts/rule_report.tcl``), reads the routed database and
 counts what breaks them. Every count must be zero, and each is seen to fail
 on the planted database of ``make rule-report-fault``.
 
-Release 1.0 (commit 2425e3d, tag v1.0) carries this layout. The same
-figures came from the whole sign-off run of ``make signoff`` from a clean
-checkout of commit 257c68f (run record: third sign-off run), which rebuilt
-this layout from the repository.
-On the database that a clean checkout of 2425e3d rebuilt for the command's
-release run, ``make rule-report`` gave the same four zeros (run record:
-third sign-off run, Release run).
+The figures are those of ``make rule-report`` in the whole sign-off run of
+``make signoff`` from a clean checkout of commit b57a262, which carries the
+routed database of release 1.1 (run record: fourth sign-off run).
 
 .. list-table::
    :header-rows: 1
 
    * - Count
      - Rule it checks
-     - Routed database of commit ec81fcf
+     - Routed database of release 1.1
    * - shapes on reserved M6 and M7 tracks
      - every fifth M6 and M7 track, counted from the die origin, stays empty
        for the chip's routing over the block
@@ -41,8 +37,8 @@ third sign-off run, Release run).
        site of padding on each side
      - 0
 
-The report walked 23 trunk nets, 456,071 supply shapes and 63,251 listed
-cells in 912 rows:
+The report walked 141,260 routed nets with 2,808 trunk shapes, 456,474
+supply shapes and 63,393 listed cells in 913 rows:
 
 ::
 
@@ -54,6 +50,7 @@ cells in 912 rows:
 The trunk is held to M6 and M7 in detailed routing by the router's own
 layer setting for nets, since its clock layer range binds only global
 routing (runs/, trunk pin access and reserved-track spacing). The SLVT share,
-which ``make slvt-share`` counts over 135,645 logic cells without fill, tap
-and decap cells, is 0.2% (292 trunk and tap padding buffers) against the
+which ``make slvt-share`` counts over 136,510 logic cells without fill, tap
+and decap cells, is 3.3% (4,462 cells: the trunk, the tap padding, and the
+branch and leaf buffers and clock gates below the taps) against the
 specification's 35%.

@@ -124,3 +124,39 @@ empty where the stage was not reached.
      - 0
      - 0 on 198 windows
      - 21,356
+   * - third clock tree, gates copied in the RTL (trial)
+     - 4
+     - detailed route
+     - 0
+     - 0
+     - +10
+     - 0
+     - 0
+     -
+   * - third clock tree, SLVT cells below the taps (trial)
+     - 4
+     - detailed route
+     - 0
+     - 0
+     - +6
+     - 0
+     - 0
+     -
+   * - third clock tree, 10 ps hold margin, commit 4471ef5
+     - 4
+     - detailed route, sign-off slack check
+     - 0
+     - 0
+     - +5
+     - 0
+     - 0
+     -
+   * - make signoff from a clean checkout, commit b57a262 (release 1.1)
+     - 4
+     - GDS, whole sign-off run
+     - 0
+     - 0
+     - +5
+     - 0
+     - 0 on 198 windows
+     - 21,485
