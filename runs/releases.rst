@@ -22,3 +22,13 @@ on a clean checkout of the same commit.
      - SIGNOFF FAIL: 28 passed, rtl failed on its listed fault
      - first full-size routed database with hand-off views (third sign-off
        run record)
+   * - 1.1
+     - b57a262
+     - SIGNOFF PASS, 28 passed, and all nine project steps passed
+       (fourth sign-off run record)
+     - SIGNOFF PASS, 29 passed, record included (fourth sign-off run record, Release run)
+     - clock gates of more than twelve registers copied in the RTL, SLVT
+       cells below the clock taps, a 10 ps hold margin in routing, the
+       normalizer's stream delay loaded from stage 1, and the testbench's
+       ports driven at the constraints' port delays; insertion 367.5 ps and
+       skew 47.6 ps

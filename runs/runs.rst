@@ -160,3 +160,12 @@ empty where the stage was not reached.
      - 0
      - 0 on 198 windows
      - 21,485
+   * - release run (``--release``), commit b57a262 (release 1.1)
+     - 4
+     - GDS, whole sign-off run in release mode
+     - 0
+     - 0
+     - +5
+     - 0
+     - 0 on 198 windows
+     - 21,485

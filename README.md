@@ -10,57 +10,57 @@ SRAM macros placed in two rows.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed design of commit ec81fcf: strip banks at the
-west end of both macro rows, then the banks of the four chains, the logic
-in the band between the rows, and the clock trunk on M6 and M7, which rises
-from the clock pin at the mouth of the first south channel and runs along
-the band to its columns and taps.
+The picture shows the routed design of release 1.1 (commit b57a262): strip
+banks at the west end of both macro rows, then the banks of the four chains,
+the logic in the band between the rows, and the clock trunk on M6 and M7,
+which rises from the clock pin at the mouth of the first south channel and
+runs along the band to its columns and taps.
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is commit 2425e3d, tagged
-v1.0: the best routed database, not a signed-off one. `make signoff`, run
-once from a clean checkout of commit 257c68f (the same RTL, constraints,
-flow and layout; 2425e3d adds only the record of that run and the CI time
-record), ended in SIGNOFF OPEN: 26 checks passed, DRC among them at 0
-violations on its 198 windows, and the open ones are the sign-off command's
-rtl check, a fault of the command, and the project's clock check, whose
-insertion delay and skew miss their targets after four attempts at the
-clock tree. Every open item is listed in signoff/pending with its figure.
-The command's release run (`signoff run --release`) on a clean checkout of
-commit 2425e3d, rebuilt by make on a replaced machine, ended in SIGNOFF
-FAIL: 28 checks passed with the same figures, and the rtl check failed,
-since a release run counts its listed fault as a failure
-(runs/signoff_3.rst).
+Release 1.1 is commit b57a262. `make signoff`, run once from a clean
+checkout of that commit, ended in SIGNOFF PASS with every project check
+met: the sign-off command passed 28 checks, with frozen, antenna, rebuilt,
+levels, faults and record not applicable, and the project's nine steps all
+passed, among them the clock check at 367.5 ps of insertion and 47.6 ps of
+skew (runs/signoff_4.rst). The command's release run
+(`signoff run --release`) on a second clean checkout of the same commit
+ended in SIGNOFF PASS with 29 checks passed, the record among them. Release
+1.1 is therefore signed off. Release 1.0 (commit 2425e3d) was not signed
+off, because its clock missed insertion and skew and the
+command's rtl check misread the normalizer's stream delay; the RTL change
+set of release 1.1 removed both causes.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| setup WNS at SS, with OCV | >= 0 ps | +21.8 ps at SS in the functional mode (+310.6 ps in shift) | make signoff, commit 257c68f |
-| hold at SS and FF | >= 0 ps | +18.1 ps at SS, +5.0 ps at FF, both modes | make signoff, commit 257c68f |
-| core clock skew | <= 60 ps | **81.3 ps, not met** | `make clock-skew`, sign-off parasitics, make signoff, commit 257c68f |
-| clock insertion delay | <= 380 ps | **398.7 ps, not met** (474.8 ps before) | `make clock-skew`, sign-off parasitics, make signoff, commit 257c68f |
-| port flops from the mean clock arrival | <= 30 ps | 13.5 ps | `make clock-skew` in make signoff, commit 257c68f |
-| SLVT share of logic instances | <= 35% | 0.2% (trunk and tap padding only) | `make slvt-share` in make signoff, commit 257c68f |
-| static IR drop per rail | <= 3% | 2.93% on VDD, 1.81% on VSS, at 263.0 mW (macro power an estimate) | make signoff, commit 257c68f |
-| rule report: shapes on reserved tracks | 0 | 0 | `make rule-report` in make signoff, commit 257c68f |
-| rule report: trunk and grid shapes within spacing of reserved tracks | 0 | 0 | `make rule-report` in make signoff, commit 257c68f |
-| rule report: trunk wire off M6 and M7 | 0 | 0 (22 before) | `make rule-report` in make signoff, commit 257c68f |
-| rule report: listed cells without padding | 0 | 0 | `make rule-report` in make signoff, commit 257c68f |
-| router violations | 0 | 0 | routing step and make signoff, commit 257c68f |
-| DRC beyond the kit's stock markers | 0 | 0 on the 198 windows that the command samples (of 988), and 0 on three more draws of 198 | make signoff, commit 257c68f; `--only drc --seed` 2, 3 and 4 on commit 2425e3d |
-| LVS, equivalence | pass | pass, pass | make signoff, commit 257c68f |
-| sustained pixel rate | >= 1.45 Gpixel/s | 1.4514 Gpixel/s | bench workload, make signoff, commit 257c68f |
-| die area at RTL freeze | <= 94,000 um2 | 93,629 um2 (373.68 x 250.56 um) | make signoff, commit 257c68f |
-| utilization at the floorplan | 62% | 62.0% | `make floorplan` |
+| setup WNS at SS, with OCV | >= 0 ps | +20.0 ps at SS in the functional mode (+376.6 ps in shift) | make signoff, commit b57a262 |
+| hold at SS and FF | >= 0 ps | +17.0 ps at SS, +5.4 ps at FF, both modes | make signoff, commit b57a262 |
+| core clock skew | <= 60 ps | 47.6 ps (81.3 ps in release 1.0) | `make clock-skew`, sign-off parasitics, make signoff, commit b57a262 |
+| clock insertion delay | <= 380 ps | 367.5 ps (398.7 ps in release 1.0) | `make clock-skew`, sign-off parasitics, make signoff, commit b57a262 |
+| port flops from the mean clock arrival | <= 30 ps | 17.4 ps | `make clock-skew` in make signoff, commit b57a262 |
+| SLVT share of logic instances | <= 35% | 3.3% (trunk, tap padding and the cells below the taps) | `make slvt-share` in make signoff, commit b57a262 |
+| static IR drop per rail | <= 3% | 2.95% on VDD, 1.77% on VSS, at 266.2 mW (macro power an estimate) | make signoff, commit b57a262 |
+| rule report: shapes on reserved tracks | 0 | 0 | `make rule-report` in make signoff, commit b57a262 |
+| rule report: trunk and grid shapes within spacing of reserved tracks | 0 | 0 | `make rule-report` in make signoff, commit b57a262 |
+| rule report: trunk wire off M6 and M7 | 0 | 0 | `make rule-report` in make signoff, commit b57a262 |
+| rule report: listed cells without padding | 0 | 0 | `make rule-report` in make signoff, commit b57a262 |
+| router violations | 0 | 0 | routing step and make signoff, commit b57a262 |
+| DRC beyond the kit's stock markers | 0 | 0 on the 198 windows that the command samples (of 988) | make signoff, commit b57a262 |
+| LVS, equivalence, RTL match | pass | pass, pass, pass | make signoff, commit b57a262 |
+| sustained pixel rate | >= 1.45 Gpixel/s | 1.4514 Gpixel/s | bench workload, make signoff, commit b57a262 |
+| die area at RTL freeze | <= 94,000 um2 | 93,798 um2 (373.95 x 250.83 um) | make signoff, commit b57a262 |
+| utilization at the floorplan | 62% | 61.97% | `make check-floorplan` in make signoff, commit b57a262 |
 
-Every figure in the table but the extra DRC draws comes from the whole sign-off run of
-`make signoff` from a clean checkout of commit 257c68f (runs/signoff_3.rst,
-recorded in runs/signoff.csv), whose layout is that of commit ec81fcf,
-rebuilt by make. Rebuilt again from a
-clean checkout of 2425e3d on each of two replaced machines, the layout gave
-the same rule report, SLVT share and view clock tables, and the release run
-gave the same figures for every check that it shares with make signoff.
-The run table and a record of each decisive run are in [runs/](runs/), and
+Every figure in the table comes from the whole sign-off run of `make
+signoff` from a clean checkout of commit b57a262 (runs/signoff_4.rst,
+recorded in runs/signoff.csv). The command's release run on another clean
+checkout of the same commit, which rebuilt the same layout byte for byte,
+gave the same figures, and its record check found all 14 within 2% of the
+row that the commit holds, that of release 1.0. The commits after b57a262
+add the records of these runs and mend the planted fault of `make
+clock-skew-fault`, and change nothing that the layout or the sign-off
+command reads. Releases are named by commit in runs/releases.rst. The
+run table and a record of each decisive run are in [runs/](runs/), and
 short summaries of timing, IR drop and the rule report in doc/.
 
 Closed:
@@ -68,18 +68,24 @@ Closed:
 - specification, interface, floorplan, clocking, power, estimates,
   integration notes, the review table and the timing, IR and rule summaries
   (doc/)
-- RTL of every unit at full function, with unit tests; RTL freeze at commit
-  d36ca2e (runs/rtl_freeze.rst)
-- reference model and self-checking testbench with twelve runs; a cascade
-  load in mid-traffic is back in the bench, and the interface now says what
-  happens to candidates that wait through a load (runs/reload_traffic.rst);
-  the sign-off command's mutant check catches 29 of 30 drawn mutants and 20
-  of 20 in control logic, with 98.46% of lines and 96.94% of branches
-  covered (bench of commit 4c287c4, runs/mutants_2.rst); the survivor
-  reloads a register with a value that cannot change between its loads
+- RTL of every unit at full function, with unit tests; RTL freeze for
+  release 1.1 at commit a0689e2, which copies the wide clock gates and
+  gives the normalizer's delay the form that the rtl check reads
+  (runs/rtl_freeze.rst)
+- reference model and self-checking testbench with twelve runs, driving
+  and sampling the ports at the constraints' port delays, so that both
+  simulators give the same acknowledgement latency (runs/bench_port_timing.rst);
+  the sign-off command's mutant check catches 28 of 30 drawn mutants and
+  20 of 20 in control logic, with 98.46% of lines and 97.13% of branches
+  covered (make signoff, commit b57a262)
 - synthesis, scan insertion (16 chains), floorplan, placement, the clock
-  trunk, taps where the sinks are, leaf and branch buffers below the taps,
-  routing, fill and the GDS merge, with the manufacturability rules applied
+  trunk, taps where the sinks are, SLVT branch and leaf buffers and clock
+  gates below the taps, routing, fill and the GDS merge, with the
+  manufacturability rules applied
+- clock insertion and skew (runs/clock_tree_3.rst)
+- the sign-off command's equiv and rtl checks, which are the sign-off
+  ones; `make equiv` remains CI's proof of the routed netlist against the
+  RTL, since CI does not run the command's rtl check (runs/rtl_check.rst)
 - the rule report at zero on all four counts, the trunk held to M6 and M7
   (runs/rule_report_2.rst)
 - hand-off views from the routed database (`make views`: GDS, LEF, Liberty
@@ -88,33 +94,26 @@ Closed:
 - the project's own checks: scan shift through every chain, the four-state
   run after reset, the rule report, the SLVT share, and clock skew,
   insertion, port flops and bank hold; each is seen to fail on a planted
-  fault
-- CI within its 30-minute aim on the present machine: 25 minutes from a
-  clean clone of commit c98d1ae, and 13 minutes in the CI run of its
-  landing (runs/ci_time.rst)
+  fault, and the scan and four-state faults run only after their clean run
+- CI within its 30-minute aim on the present machine (runs/ci_time.rst)
 
 Open:
 
-- Clock insertion delay is 398.7 ps against 380 ps and skew 81.3 ps against
-  60 ps. The latest registers sit behind the four labeller clock gates of 64
-  registers each. Copies of those gates met every clock target (352.4 ps and
-  49.6 ps on the router's own extraction) but the equivalence proof of the
-  routed netlist did not close with them, and three other changes for those
-  gates did not beat the flow (runs/clock_tree_2.rst).
-- The sign-off command's rtl check reads the normalizer's stream delay as a
-  flat vector numbered from the other end, so eleven registers seem to
-  change; it stands in signoff/pending as a fault of the command, and the
-  equivalence proof stands in (runs/rtl_check.rst). The release run tried
-  it again with the same result.
-- `make signoff` from a clean checkout of 257c68f ended in SIGNOFF OPEN
-  (rtl and clock-skew open, above), and the command's release run on
-  2425e3d in SIGNOFF FAIL (rtl); release 1.0 (2425e3d, v1.0) is therefore
-  not signed off.
-- DRC reads the deck on a sample of the die's windows (four draws of 198
-  of 988, which can overlap, all clean), and the SRAM
-  macros' power and IR drop are estimates from their Liberty views and the
-  specification's 1.5 mW per macro (3 mW per strip bank). The macros have
-  no layout in the kit, so the GDS holds them as empty cells.
+- Two mutants of the sign-off command's draw for release 1.1 survive, and
+  neither has its better test yet. One holds bit 9 of the labeller's
+  feature write slice 7 at 0, bit 21 of a blob's strong-pixel sum, which
+  only a blob of over two million strong pixels sets, and no bench run
+  draws one. The other holds the tracker's mean update in its second step
+  (`phase == UpdateStep2` stuck at 1), of the kind that runs/mutants_2.rst
+  argues cannot change the ports, not proven. The check passes at 93.33%
+  against its 85%.
+- DRC reads the deck on a sample of the die's windows (198 of 988 in each
+  run), and the SRAM macros' power and IR drop are estimates from their
+  Liberty views and the specification's 1.5 mW per macro (3 mW per strip
+  bank). The macros have no layout in the kit, so the GDS holds them as
+  empty cells.
+- Static IR drop on VDD uses 98% of its limit, and hold at FF has 5.4 ps
+  of margin against flat chip timing.
 - The chain is about 18,200 cells against the plan's 7,500
   (runs/first_synthesis.rst), so the block has four chains, the bottom of
   the planned range, and about 115,000 cells.
