@@ -297,6 +297,14 @@ the script and the flow did not change between commits 445e6c2 and
 c98d1ae. The 756 s of the landing's run were not reproduced here, and
 their cause is not known.
 
+Release 1.1
+-----------
+
+A clean clone of commit 8b7f086 (the RTL, flow and bench of release 1.1)
+ran ``.ci/run`` with an empty home while no other run was active: 15 of 15
+steps passed in 1,502 s, the routed step the longest at 1,259 s and the
+function step 1,039 s.
+
 What failed or went unchecked
 -----------------------------
 
