@@ -16,6 +16,18 @@ PNR          ?= $(PNR_EXE) -exit -no_init
 VIEWER       ?= openroad -exit -no_init
 SIGNOFF      ?= signoff
 
+# Engineering change on the routed database of the release
+# Each change has a folder in eco/ with its change script and a make include that names its
+# kind (physical or metal) and the database it starts from. The ECO's database then feeds the
+# GDS, the views and sign-off of the release.
+ECO          ?= spares_hold
+ECO_DIR      ?= eco/$(ECO)
+include $(ECO_DIR)/eco.mk
+ECO_BUILD    := build/eco/$(ECO)
+ECO_SCRIPTS   = $(addprefix flow/,settings.tcl rules.tcl spares.tcl eco.tcl) $(ECO_DIR)/change.tcl $(ECO_DIR)/eco.mk $(FLOW_HOOKS)
+ECO_ENV       = FLOW_RESULTS=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) ECO_CHANGE=$(ECO_DIR)/change.tcl ECO_KIND=$(ECO_KIND) \
+                ECO_TYPICAL_LIBS="$(TYPICAL_LIBS)"
+
 export FLOW_KIT     := $(KIT)
 export FLOW_RESULTS := $(BUILD)
 export FLOW_THREADS := $(THREADS)
@@ -99,8 +111,8 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/final.odb
 
 # Picture of the routed layout
-picture: $(BUILD)/final.odb
-	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(BUILD)/final.def FLOW_PICTURE=$(abspath $(BUILD)/layout.png) $(VIEWER) flow/picture.tcl
+picture: $(ECO_BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(ECO_BUILD)/final.def FLOW_PICTURE=$(abspath $(BUILD)/layout.png) $(VIEWER) flow/picture.tcl
 	convert $(BUILD)/layout.png -resize 720x -colors 16 $(PICTURE)
 
 check-floorplan: $(BUILD)/placed.odb
@@ -137,7 +149,7 @@ unit-tests:
 # Scan shift through every chain of a gate netlist
 # Each clean run leaves a pass mark beside its inputs, and its planted fault runs only
 # after it, so that a check that fails for another reason cannot pass as a caught fault.
-SCAN_NETLIST ?= $(BUILD)/final.v
+SCAN_NETLIST ?= $(ECO_BUILD)/final.v
 SCAN_PASS    := $(SCAN_NETLIST).scan_shift.pass
 .PHONY: scan-shift scan-shift-fault four-state four-state-fault
 scan-shift: $(SCAN_PASS)
@@ -180,7 +192,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py | $(KIT)/kit.done
 # and standalone constraints by mode. VIEWS_FROM names the folder of the routed database, so
 # that the views can also be made from a copy of it.
 VIEWS        ?= build/views
-VIEWS_FROM   ?= $(BUILD)
+VIEWS_FROM   ?= $(ECO_BUILD)
 VIEWS_WORK   ?= $(BUILD)/views_work
 VIEWS_FAULT  ?= $(VIEWS_WORK)/fault
 TYPICAL_LIBS := $(call corner_libs,TT)
@@ -240,23 +252,53 @@ port-table: $(VIEWS_WORK)/views.done
 	$(VIEWS_ENV) PORT_TABLE_DOC=doc/integration.rst $(PNR) -threads $(THREADS) -log $(VIEWS_WORK)/port_table.log \
 	  scripts/port_table.tcl
 
+# Engineering change on the routed database
+.PHONY: eco eco-gds check-spares check-spares-fault
+eco: $(ECO_BUILD)/final.odb
+eco-gds: $(ECO_BUILD)/final.gds
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb ;
+
+$(ECO_BUILD)/eco.sum: FORCE $(ECO_BASE)/final.odb $(SDC)
+	$(call stamp,$(ECO_BASE)/final.def $(SDC) $(ECO_SCRIPTS) $(KIT)/inputs.sum,ECO_KIND=$(ECO_KIND))
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.sum
+	$(ECO_ENV) $(PNR) -threads $(THREADS) -log $(ECO_BUILD)/eco.log flow/eco.tcl > $(ECO_BUILD)/eco.out 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/eco.out; exit 1; }
+	@grep "^eco: " $(ECO_BUILD)/eco.out
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py | $(KIT)/kit.done
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) flow/gds.py $(ECO_BUILD)/final.def $@ > $(ECO_BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
+	@grep "^gds: " $(ECO_BUILD)/gds.log
+
+# Spare islands present, complete and unconnected, and the same with one island taken out
+# and one spare input moved onto a register's data net, which must fail
+check-spares: $(ECO_BUILD)/final.odb
+	CHECK_DATABASE=$< CHECK_REPORT=$(ECO_BUILD)/spares.txt $(PNR) -threads $(THREADS) scripts/check_spares.tcl
+
+check-spares-fault: $(ECO_BUILD)/final.odb
+	@mkdir -p $(CHECKS)
+	FAULT_KIND=spares FAULT_SOURCE=$< FAULT_DATABASE=$(CHECKS)/spares_fault.odb $(PNR) -threads $(THREADS) scripts/plant_fault.tcl
+	CHECK_DATABASE=$(CHECKS)/spares_fault.odb CHECK_REPORT=$(CHECKS)/spares.txt scripts/expect_failure.sh \
+	  $(CHECKS)/spares.log $(CHECKS)/spares_fault.odb.expect -- $(PNR) -threads $(THREADS) scripts/check_spares.tcl
+
 # Layout checks on the routed and clock databases, and their planted faults
 CHECKS := build/flow_checks
 .PHONY: rule-report rule-report-fault slvt-share slvt-share-fault clock-skew clock-skew-fault
 
-rule-report: $(BUILD)/final.odb
-	$(PNR) -threads $(THREADS) scripts/rule_report.tcl
+rule-report: $(ECO_BUILD)/final.odb
+	CHECK_DATABASE=$< CHECK_REPORT=$(ECO_BUILD)/rule_report.txt $(PNR) -threads $(THREADS) scripts/rule_report.tcl
 
-rule-report-fault: $(BUILD)/final.odb
+rule-report-fault: $(ECO_BUILD)/final.odb
 	@mkdir -p $(CHECKS)
 	FAULT_KIND=rules FAULT_SOURCE=$< FAULT_DATABASE=$(CHECKS)/rules_fault.odb $(PNR) -threads $(THREADS) scripts/plant_fault.tcl
 	CHECK_DATABASE=$(CHECKS)/rules_fault.odb CHECK_REPORT=$(CHECKS)/rule_report.txt scripts/expect_failure.sh \
 	  $(CHECKS)/rule_report.log $(CHECKS)/rules_fault.odb.expect -- $(PNR) -threads $(THREADS) scripts/rule_report.tcl
 
-slvt-share: $(BUILD)/final.odb
-	$(PNR) -threads $(THREADS) scripts/slvt_share.tcl
+slvt-share: $(ECO_BUILD)/final.odb
+	CHECK_DATABASE=$< CHECK_REPORT=$(ECO_BUILD)/slvt_share.txt $(PNR) -threads $(THREADS) scripts/slvt_share.tcl
 
-slvt-share-fault: $(BUILD)/final.odb
+slvt-share-fault: $(ECO_BUILD)/final.odb
 	@mkdir -p $(CHECKS)
 	FAULT_KIND=slvt FAULT_SOURCE=$< FAULT_DATABASE=$(CHECKS)/slvt_fault.odb $(PNR) -threads $(THREADS) scripts/plant_fault.tcl
 	CHECK_DATABASE=$(CHECKS)/slvt_fault.odb CHECK_REPORT=$(CHECKS)/slvt_share.txt scripts/expect_failure.sh \
