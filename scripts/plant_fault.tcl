@@ -179,8 +179,49 @@ switch $kind {
     lappend expected "FAIL: clk insertion" "[string map {\\ {}} [$flop getName]]/CLK, limit"
   }
 
+  spares {
+    # Take out every cell of the first island
+    foreach net [$block getNets] {
+      if {[string match spare_* [$net getName]]} {
+        $net setDoNotTouch 0
+      }
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {[string match spare_0_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    if {$removed == 0} {
+      error "fault: no island 0 in $source"
+    }
+    puts "fault: $removed cells of island 0 removed"
+    lappend expected "FAIL: island 0 at" "lacks $removed cells"
+
+    # Move one spare inverter's input from its tie net to the first register's data net
+    set spare [$block findInst spare_1_inverter_0]
+    set data ""
+    foreach inst [$block getInsts] {
+      set pin [$inst findITerm D]
+      if {$pin != "NULL" && [$pin getNet] != "NULL" && ![string match spare* [$inst getName]]} {
+        set data [$pin getNet]
+        break
+      }
+    }
+    if {$spare == "NULL" || $data == ""} {
+      error "fault: no spare inverter or register data net in $source"
+    }
+    $spare setDoNotTouch 0
+    [$spare findITerm A] disconnect
+    [$spare findITerm A] connect $data
+    puts "fault: spare_1_inverter_0/A moved onto [$data getName]"
+    lappend expected "FAIL: spare_1_inverter_0/A is on [$data getName]"
+  }
+
   default {
-    error "fault: unknown kind $kind, use rules, slvt or clock"
+    error "fault: unknown kind $kind, use rules, slvt, clock or spares"
   }
 }
 
