@@ -22,10 +22,15 @@ step() {
   fi
 }
 
+# The release is the ECO's database on the base that make rebuilds
+config=signoff/ephraim_tld_spares_hold.toml
+release=build/eco/spares_hold
+parasitics=build/signoff/ephraim_tld-spares_hold/parasitics
+
 # pass only on SIGNOFF PASS, keep the verdict line, and record the figures in runs/signoff.csv
 command_verdict() {
   local log=build/signoff/command.log
-  signoff run signoff/ephraim_tld.toml -j 4 --record 2>&1 | tee "$log"
+  signoff run $config -j 4 --record 2>&1 | tee "$log"
   local last
   last=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -1)
   echo "signoff: verdict: ${last:-none}"
@@ -34,8 +39,8 @@ command_verdict() {
 
 mkdir -p build/signoff
 
-# layout to GDS and the hand-off views
-step layout make gds
+# base layout, the ECO on it to GDS, and the hand-off views
+step layout make eco-gds
 step views make views
 
 # the sign-off command
@@ -47,7 +52,8 @@ step four-state make four-state
 step scan-shift make scan-shift
 step rule-report make rule-report
 step slvt-share make slvt-share
-step clock-skew make clock-skew CHECK_DATABASE=build/flow/final.odb FLOW_SPEF=build/signoff/ephraim_tld/parasitics/SS.spef
+step spares make check-spares
+step clock-skew make clock-skew CHECK_DATABASE=$release/final.odb FLOW_SPEF=$parasitics/SS.spef
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
