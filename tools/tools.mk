@@ -112,4 +112,20 @@ bench-sim: $(RTL_FILES) $(BENCH_FILES) $(BENCH_CELLS)
 	  tail -1 $$log; \
 	done
 
+# Strong-pixel sum of 2^21 in one blob, in the four-state simulator
+# The run takes about two million cycles, too long for Verilator in the sign-off bench check.
+BIG_BLOB_FILES := tb/tld_model_pkg.sv tb/tld_scene_pkg.sv tb/ephraim_tld_big_blob_tb.sv
+.PHONY: bench-big-blob
+bench-big-blob: $(RTL_FILES) $(BIG_BLOB_FILES) $(BENCH_CELLS)
+	@echo "bench: big blob, log in $(SIM_DIR)/big_blob.log"
+	@$(SIM_EXE) sim -nospecify --seed 1 $(BENCH_CELLS) $(wildcard models/*.v) $(RTL_FILES) $(BIG_BLOB_FILES) \
+	  --top ephraim_tld_big_blob_tb +test=big_blob +period_ns=0.689 > $(SIM_DIR)/big_blob.log 2>&1 \
+	  || { tail -20 $(SIM_DIR)/big_blob.log; exit 1; }
+	@grep -q "^BENCH PASS" $(SIM_DIR)/big_blob.log || { tail -20 $(SIM_DIR)/big_blob.log; exit 1; }
+	@tail -1 $(SIM_DIR)/big_blob.log
+
+# Bench seeds in both simulators, and the mutant proof on the tracker
+include tools/sim_compare.mk
+include tools/mutant_proof.mk
+
 .DEFAULT_GOAL := $(tools_outer_goal)
