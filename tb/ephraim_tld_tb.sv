@@ -99,6 +99,7 @@ module ephraim_tld_tb;
   int          chain_count;
   longint      ready_high_cycles;
   int          records_seen [2];
+  bit          random_timing;
 
   // stumps of the two test cascades
   bit [63:0]   cascade_a [$];
@@ -139,6 +140,7 @@ module ephraim_tld_tb;
     reset_grace = 0;
     reg_reset_active = 0;
     ready_high_cycles = 0;
+    random_timing = 0;
     commit_ack_cycle = -1000000;
     lines_driven = 0;
     chain_count = 0;
@@ -192,6 +194,8 @@ module ephraim_tld_tb;
   longint ack_cycles_high = 0;
   int     access_edges_low = 0;
   int     access_edges_high = 0;
+  int     requests_raised = 0;
+  int     requests_first_cycle = 0;
 
   function automatic void note_latency(int edges, longint cycles, int access_edges);
     if (ack_count == 0 || cycles < ack_cycles_low) ack_cycles_low = cycles;
@@ -220,12 +224,15 @@ module ephraim_tld_tb;
     $display("bench: accesses by reg_ack latency in reg_clk cycles:%s", counts);
     $display("bench: access %0d to %0d reg_clk cycles from reg_req rising to reg_ack seen low",
              access_edges_low, access_edges_high);
+    $display("bench: %0d of %0d requests raised in the first reg_clk cycle after reg_ack was seen low",
+             requests_first_cycle, requests_raised);
   endfunction
 
   task automatic finish_run();
     if (finished) return;
     finished = 1;
     show_latency();
+    if (requests_first_cycle == 0) fail("bench sequence: no request was raised in the first cycle after reg_ack fell");
     if (board != null) errors += board.errors;
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -274,7 +281,10 @@ module ephraim_tld_tb;
     case (ready_mode)
       ReadyHigh:   lamp_ready <= 1'b1;
       ReadyToggle: lamp_ready <= !lamp_ready;
-      ReadyRandom: lamp_ready <= ($urandom % 100) < 55;
+      ReadyRandom: begin
+        lamp_ready <= ($urandom % 100) < 55;
+        random_timing = 1;
+      end
       default:     lamp_ready <= 1'b0;
     endcase
   end
@@ -323,6 +333,7 @@ module ephraim_tld_tb;
   bit          sample_we;
   bit [31:0]   sample_rdata;
   int          request_age;
+  int          ack_low_captures = 0;
 
   always @(posedge reg_clk) begin
     #(RegisterPeriodNs - PortDelayNs);
@@ -332,6 +343,7 @@ module ephraim_tld_tb;
       sample_ack = 0;
       sample_req = 0;
       request_age = 0;
+      ack_low_captures = 0;
     end else if (monitor_on) begin
       if (reg_ack === 1'b1 && !sample_ack && !sample_req) begin
         fail("reg_ack rose without a request");
@@ -345,6 +357,16 @@ module ephraim_tld_tb;
       if (reg_ack === 1'b1 && sample_ack && reg_req && sample_req && !sample_we && reg_rdata !== sample_rdata) begin
         fail("reg_rdata changed while reg_ack and reg_req were high");
       end
+
+      // A host that saw reg_ack low at the last capture for the first time may raise reg_req
+      // at the launch after it, which this capture is the first to see.
+      if (reg_req && !sample_req) begin
+        if (sample_ack) fail("reg_req rose before the host saw reg_ack low");
+        requests_raised++;
+        if (ack_low_captures == 1) requests_first_cycle++;
+      end
+      ack_low_captures = (reg_ack === 1'b0) ? ack_low_captures + 1 : 0;
+
       if (reg_req && !sample_req) request_age = 0;
       else if (reg_req) request_age++;
       sample_ack = (reg_ack === 1'b1);
@@ -360,6 +382,9 @@ module ephraim_tld_tb;
     #(PortDelayNs);
   endtask
 
+  // launch time at which the last access saw reg_ack low
+  realtime ack_seen_low_ns = -1.0;
+
   // register access as the host performs it
   task automatic reg_access(bit write, bit [15:0] address, bit [31:0] data, output bit [31:0] read_data,
                             input bit apply = 1, input bit abandon_on_reset = 0);
@@ -369,8 +394,8 @@ module ephraim_tld_tb;
     longint ack_cycles;
     read_data = '0;
 
-    // raise the request
-    host_launch();
+    // raise the request, in the first cycle allowed after the last access
+    if ($realtime != ack_seen_low_ns) host_launch();
     reg_addr = address;
     reg_we = write;
     reg_wdata = data;
@@ -416,6 +441,7 @@ module ephraim_tld_tb;
         return;
       end
     end while (host_ack === 1'b1);
+    ack_seen_low_ns = $realtime;
     note_latency(ack_waited, ack_cycles, ack_waited + waited);
     accesses++;
   endtask
@@ -550,6 +576,7 @@ module ephraim_tld_tb;
                             fault_t fault = FaultNone, int gap = -1);
     int length;
     length = frame.line_length(y);
+    if (valid_gap_percent > 0) random_timing = 1;
     if (fault == FaultShortLine) length = 40;
     if (fault == FaultLongLine) length = 3841;
     for (int x = 0; x < length; x++) begin
@@ -1657,6 +1684,8 @@ module ephraim_tld_tb;
     $display("bench: %0d record gaps checked for the frame update pace, %0d of them across freed lamps",
              board.paces_checked, board.paces_freed);
     $display("bench: %0d register accesses, %0d lines, %0d cycles", accesses, lines_driven, cycle);
+    if (random_timing) $display("bench: random timing");
+    else $display("bench: fixed timing");
     finish_run();
   end
 
