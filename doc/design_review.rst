@@ -353,6 +353,57 @@ runs are named by their ``+test`` argument.
        the pixel port) and prints the acknowledgement latency of each run.
      - every bench run in both simulators: 6 to 7 ``reg_clk`` cycles to
        ``reg_ack`` in each, and the same outcome of ``reload``
+   * - q
+     - Release 1.1 had no spare cells, so once its base layers were fixed a
+       logic fix could not be made in metal, and its flow had no ECO
+       script.
+     - serious
+     - ``flow/eco.tcl`` applies a change script to the routed database,
+       physical or metal-only, with every base cell locked and only the
+       touched nets routed again. The first change adds 174 spare islands
+       of 15 cells over the logic rows, inputs tied low and outputs open.
+     - ``make check-spares`` and its planted fault; the command's frozen
+       check on the ECO's configuration; the metal-only trial
+   * - r
+     - Hold at FF was +5.4 ps at ``reg_wdata[1]``, against flat chip timing
+       that reads hold inside the block 4 to 6 ps worse, and the router's
+       extraction read that port path kinder than sign-off.
+     - serious
+     - The ECO extracts as sign-off does, delays the port inputs to 16 ps
+       and repairs every other path to 13 ps with new buffers only. The
+       ECO's configuration holds ``hold_slack_ns`` at 10 ps or more as a
+       goal.
+     - the command's slack check and goals on the ECO's database
+   * - s
+     - The power description listed 46 macros and 81 mW with cell power to
+       be measured, and the drop summary called the macros' 185.8 mW their
+       fixed power. The command adds the fixed 57 mW of the 30 macros to
+       the power that their views give under the workload.
+     - minor
+     - Both documents now state the 30 macros, the 57 mW and how the
+       command adds them, with the measured cell power and drop.
+     - the command's power and drop checks in ``make signoff``
+   * - t
+     - A surviving mutant held bit 21 of a blob's strong-pixel sum at 0.
+       Reporting needs the blob's box within the band's 8-bit size limits,
+       so at most 65,025 pixels, and elsewhere the sum is only tested
+       against zero, so no output can show the bit. The tracker's
+       ``step_mean`` survivor was only argued to change no port.
+     - minor
+     - None in the design. A bench of exactly 2^21 strong pixels in one
+       blob passes on the RTL and on the mutant, as the argument expects.
+       The equivalence checker left the tracker proof undecided after
+       900 s, so both stay listed.
+     - ``make bench-big-blob``; ``make mutant-proof`` (undecided) and
+       ``make mutant-proof-fault``
+   * - u
+     - The bench raised each register request one ``reg_clk`` cycle later
+       than the interface allows after ``reg_ack`` falls, and only seed 1
+       was compared between the two simulators.
+     - minor
+     - The host raises the request in the first allowed cycle, and
+       ``make sim-compare`` runs seeds 1 to 3 in both simulators.
+     - every bench run; ``make sim-compare`` and its planted fault
 
 Status at release 1.1
 ---------------------

@@ -52,56 +52,60 @@ that purpose.
 Macro power
 -----------
 
-The macros' views carry no usable power, so a fixed figure is added to each
-instance for the drop analysis, on top of the workload's cell power.
+The block has 30 macros at four chains. The drop analysis takes, for each
+macro instance, the power that its Liberty view gives under the workload's
+activity and adds the specification's fixed figure on top, so the drop is
+conservative against the fixed figures alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
+     - Use
      - Count
-     - Power each (mW)
-     - Current each at 0.7 V (mA)
-     - Total (mW)
-   * - fakeram7_256x256 (strip)
+     - Fixed power each (mW)
+     - Fixed total (mW)
+   * - fakeram7_256x256
+     - luma strip
      - 8
      - 3.0
-     - 4.29
      - 24.0
    * - fakeram_256x128
-     - 16
+     - erosion buffers and feature stores
+     - 8
      - 1.5
-     - 2.14
-     - 24.0
+     - 12.0
    * - fakeram7_256x34
-     - 16
+     - run tables
+     - 8
      - 1.5
-     - 2.14
-     - 24.0
+     - 12.0
    * - fakeram_256x64
+     - cascade
      - 2
      - 1.5
-     - 2.14
      - 3.0
    * - fakeram7_128x64
+     - tracks
      - 2
      - 1.5
-     - 2.14
      - 3.0
    * - fakeregfile_64x64
+     - candidate queues
      - 2
      - 1.5
-     - 2.14
      - 3.0
    * - total
-     - 46
      -
+     - 30
      -
-     - 81.0
+     - 57.0
 
-The 81 mW of the macros draw 116 mA at 0.7 V. The strip banks draw the most
-per area, and they stand at the west end of both rows, so the drop is
-expected to peak over them.
+The 57 mW draw 81 mA at 0.7 V. In the sign-off run of release 1.1 the
+macros' total was 185.8 mW, the fixed 57 mW and 128.8 mW from their views
+under the workload. The strip banks draw the most per area and stand at the
+west end of both rows, but the drop peaks at the candidate queue banks,
+which are the narrowest macros (IR drop summary).
 
 What is estimated
 -----------------
@@ -113,14 +117,17 @@ What is estimated
      - Source
      - Status
    * - macro power
-     - fixed figures above, not the macros' views
-     - estimate, as stated
+     - the macros' typical-only views under the workload, plus the fixed
+       figures above
+     - estimate
    * - cell power
-     - workload run on the final netlist, with extracted parasitics
-     - to be measured, since the workload has not yet run on a netlist
+     - workload run on the routed netlist at the typical corner, with
+       extracted parasitics
+     - measured by the sign-off command (IR drop summary)
    * - static drop, VDD and VSS
-     - drop analysis at that power
-     - to be measured at the first routed database
+     - drop analysis at that power, from the M9 pin straps
+     - measured by the sign-off command (IR drop summary), an estimate in
+       the macros' part
 
 Figures that rest on the macros' typical-only views, power included, are
 marked as estimates wherever they are reported.

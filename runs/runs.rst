@@ -169,3 +169,13 @@ empty where the stage was not reached.
      - 0
      - 0 on 198 windows
      - 21,485
+   * - ECO ``spares_hold`` on the base of release 1.1, sign-off checks
+       without bench, power and DRC, commit 096b1f1
+     - 4
+     - ECO routed, sign-off slack, routing and frozen checks
+     - 0
+     - 0
+     - +12
+     - 0
+     - router 0
+     - 21,802
