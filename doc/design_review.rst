@@ -402,8 +402,14 @@ runs are named by their ``+test`` argument.
        was compared between the two simulators.
      - minor
      - The host raises the request in the first allowed cycle, and
-       ``make sim-compare`` runs seeds 1 to 3 in both simulators.
-     - every bench run; ``make sim-compare`` and its planted fault
+       ``make sim-compare`` runs seeds 1 to 3 in both simulators. That
+       moved a cascade load in ``reload`` with seed 3, and the model, which
+       had ended the load's window of free outcomes 64 cycles before the
+       acknowledgement of the clearing write, expected two expired
+       candidates to be judged. The window now ends at that
+       acknowledgement, since the core clears the bit somewhere before it.
+     - every bench run; ``make sim-compare`` (36 of 36 runs equal) and its
+       planted fault
 
 Status at release 1.1
 ---------------------

@@ -107,7 +107,7 @@ about 200 cycles earlier than with the old host, which raised each request a
 cycle later (cycle 4732 with seed 3). The bench of before passes this run with
 seeds 1, 2 and 3 in Verilator. Whether the model's window of free outcomes or
 the block is wrong was not found. The run stays as it is and is listed as a
-miss.
+miss. The last section of this record gives the cause and the fix.
 
 Not compared
 ------------
@@ -116,3 +116,124 @@ Seeds above 3, gate-level netlists and the big blob bench were not run
 through ``make sim-compare``. In the runs with random timing the two
 simulators do not drive the same stimulus, so they are compared only for
 their verdicts and counts that do not depend on timing.
+
+Cause of the ``reload`` miss
+----------------------------
+
+The block was right and the model's window of free outcomes closed too early.
+A probe on a copy of the bench gave these ``clk`` cycles of the failing run
+(Verilator, seed 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 4158
+     - ``pix_eof`` of tele frame 0, whose three candidates are then ready
+   * - 4469
+     - the verifier starts tele candidate x 40..45 (chain 0)
+   * - 4532, 4544
+     - the host requests ``CONTROL`` with ``cascade_load`` set, and the core
+       performs it. Tele candidates x 10..15 (chain 2) and x 41..44 (chain 1)
+       wait in their queue
+   * - 6172
+     - ``pix_sof`` of tele frame 2, so tele frame 0 is too old
+   * - 6193
+     - the host requests the write that clears ``cascade_load``
+   * - 6203
+     - x 10..15 is passed on unverified while starts are still blocked
+   * - 6205, 6207
+     - the core clears ``cascade_load``, and the verifier starts main
+       candidate x 24..31 before its check of the next tele head is done
+   * - 6225
+     - ``reg_ack`` rises, and the host sees it about three cycles later
+   * - 6279
+     - x 41..44 is passed on unverified
+
+Both tele candidates were lost at cycle 6172, before the core cleared the
+bit. The interface description (Cascade load) states the outcome: "If its top
+row is overwritten, or its stream has started two frames since its own,
+before ``cascade_load`` is cleared, it is passed on as unverified and counted
+in ``UNVERIFIED``." The host cannot see the cycle of that clear. By the
+interface description (Register port) the block performs an access and then
+raises ``reg_ack``, so the clear lies between the request and the
+acknowledgement of the clearing write. The model ended the free window 64
+cycles before that acknowledgement, at about cycle 6164, and so expected both
+candidates judged. With the old host every access took one ``reg_clk`` cycle
+more and the load began at cycle 4732, so it ended later against the traffic
+and the run passed.
+
+Fix
+~~~
+
+The model now takes a candidate as free when its loss falls after the load's
+request and no later than the acknowledgement of the write that clears it.
+This holds both for a candidate that was ready before the load and for one
+that became ready during it. The outcomes are formed as before, every subset
+of the free candidates passed on unverified, and the records must match one
+of them with ``UNVERIFIED`` in its range. A candidate that became ready
+during a load and is lost 64 cycles or more before that acknowledgement is
+still expected unverified, as before, and a loss after the acknowledgement is
+still expected judged. The change is in ``rows_state`` of
+``tb/tld_model_pkg.sv``.
+
+Results
+~~~~~~~
+
+Verilator was built as ``make sim-compare`` builds it, at ``-O0``, into
+``build/h_reload``. The four-state runs used ``make bench-sim`` with
+``SIM_SEED`` 1, 2 and 3. The RTL was unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulator
+     - Model before
+     - Model after
+   * - ``reload``, seed 1
+     - Verilator
+     - PASS, outcome 6 of 11
+     - PASS, outcome 6 of 11
+   * - ``reload``, seed 2
+     - Verilator
+     - PASS, outcome 6 of 11
+     - PASS, outcome 6 of 11
+   * - ``reload``, seed 3
+     - Verilator
+     - FAIL, 12 checks, ``UNVERIFIED`` 2 against 0
+     - PASS, outcome 6 of 11, ``UNVERIFIED`` 2 within 1 to 2
+   * - ``reload``, seeds 1 to 3
+     - four-state
+     - PASS (table above)
+     - PASS, outcome 6 of 11, ``UNVERIFIED`` 2 within 1 to 2 in each
+   * - all twelve runs, seeds 1 to 3
+     - four-state
+     - 36 of 36 pass (table above)
+     - 36 of 36 pass
+   * - ``make sim-compare``, seeds 1 to 3
+     - both
+     - ``COMPARE FAIL: 1 of 36 runs failed or differ``
+     - ``COMPARE PASS: 36 runs pass in both simulators with equal figures``
+   * - sign-off design and bench checks, seed 1
+     - Verilator
+     - not run
+     - design 14 of 14, bench 16 of 16, all twelve runs pass
+
+The comparison ran with ``COMPARE_DIR=build/h_reload/cmp``. Its Verilator
+runs took 318, 307 and 346 s for seeds 1 to 3, summed over the twelve runs. The sign-off checks ran as
+``signoff run signoff/ephraim_tld.toml --only design,bench --out
+build/h_reload/so -j 4``, and the bench check printed
+``bench_gpixels_per_s=1.4514``. Outside ``reload`` no run of the bench drew a
+frame with free candidates, in either simulator.
+
+Not checked
+~~~~~~~~~~~
+
+A candidate lost between the core's clear and the acknowledgement should be
+judged, but the bench cannot see that clear at the ports, so it now accepts
+either verdict there. The model still takes a candidate that is not held as
+judged at once, so a backlog behind the end of a load that lets a later loss
+expire a candidate would still be reported as a failure. No bench run places
+one. Seeds above 3 were not run.

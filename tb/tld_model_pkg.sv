@@ -1201,8 +1201,11 @@ package tld_model_pkg;
     // unverified. The model takes every other candidate as judged, that is, it expects a verifier
     // that is not held to serve a ready head before a later loss.
     // A candidate that was ready before a load was acknowledged may still have waited in its queue
-    // when the load began, behind the verifier's other work. Where it would then be lost before
-    // the load ends, both verdicts are allowed (RowsFree).
+    // when the load began, behind the verifier's other work, and one that became ready during the
+    // load waited in it. The core clears cascade_load somewhere between the request and the
+    // acknowledgement of the write that clears it, and a candidate lost before that clear is
+    // unverified. Where the loss falls after the load's request and no later than that
+    // acknowledgement, both verdicts are allowed (RowsFree).
     function rows_state_t rows_state(tld_frame_record fr, model_box_t box);
       tld_stream_model st;
       int c0, c1, r0, r1;
@@ -1224,9 +1227,10 @@ package tld_model_pkg;
       end
       if (lost <= ready) return RowsLost;
 
-      // queued when a later load began
+      // lost while a load may still hold it
+      if (lost == 64'h7FFF_FFFF_FFFF_FFFF) return RowsHeld;
       foreach (load_begin[i]) begin
-        if (load_begin[i] > ready && load_request[i] < lost && load_end[i] - 64 >= lost) return RowsFree;
+        if (load_request[i] < lost && lost <= load_end[i]) return RowsFree;
       end
       return RowsHeld;
     endfunction
