@@ -161,3 +161,14 @@ A backlog behind the end of a load, or a candidate that expires within a few
 hundred cycles of becoming ready, can break either assumption, and no bench
 run places one. The register port race between the bench and the port flops
 is not changed.
+
+Later change
+------------
+
+Once the bench raised register requests in the first cycle that the
+interface allows, ``reload`` with seed 3 lost two candidates after the
+model's window had closed, 64 cycles before the host saw the clearing write
+acknowledged. The window now ends at that acknowledgement (run record of
+the bench seeds, Cause of the reload miss). The bench cannot see the cycle
+in which the core clears ``cascade_load``, so a candidate lost between that
+clear and the acknowledgement may have either verdict.
