@@ -13,3 +13,17 @@ ephraim_tld,setup_slack_ns,0.02
 ephraim_tld,synth_cells,115459
 ephraim_tld,timed_endpoints,130952
 ephraim_tld,wire_length_um,1.32109e+06
+ephraim_tld-spares_hold,bench_gpixels_per_s,1.4514
+ephraim_tld-spares_hold,cell_area_um2,21801.9
+ephraim_tld-spares_hold,core_area_um2,91117.5
+ephraim_tld-spares_hold,die_area_um2,93797.9
+ephraim_tld-spares_hold,excepted_endpoints,340
+ephraim_tld-spares_hold,exceptions,13
+ephraim_tld-spares_hold,hold_slack_ns,0.012124
+ephraim_tld-spares_hold,max_delays_ns,0.689
+ephraim_tld-spares_hold,period_ns,0.689
+ephraim_tld-spares_hold,power_mw,266.234
+ephraim_tld-spares_hold,setup_slack_ns,0.019988
+ephraim_tld-spares_hold,synth_cells,115459
+ephraim_tld-spares_hold,timed_endpoints,130952
+ephraim_tld-spares_hold,wire_length_um,1.32335e+06

@@ -125,26 +125,30 @@ The test command is
     make ci
 
 It runs the unit testbenches and the tracker's planted-fault tests; the
-sign-off command's lock, design, bench, coverage and mutant checks;
-synthesis, floorplan and placement at full size; the four-state run after
-reset and its planted fault; the floorplan and scan target check; the
-sign-off command's early constraint check on the placed design; the clock
-tree and routing at full size; the sign-off command's routing and slack
-checks on the routed design, against signoff/pending; the scan shift
-through every chain of the routed netlist and its planted fault; and
-equivalence of the routed netlist with the RTL. Steps that do not read each
-other's results run side by side, at pinned thread counts, and the run
-closes with a count of passed and failed steps. From a clean clone of
-commit c98d1ae on the present machine all 15 steps passed in 25 minutes
-(37 minutes for commit 58ca855 on the machine before, 78 minutes there
-before the steps ran side by side; runs/ci_time.rst).
+sign-off command's lock, design, bench, coverage and mutant checks on the
+ECO's configuration; synthesis, floorplan and placement at full size; the
+four-state run after reset and its planted fault; the floorplan and scan
+target check; the sign-off command's early constraint check on the placed
+design; the clock tree and routing at full size; the ECO on the routed
+database; the spare island check and its planted fault; the sign-off
+command's routing, frozen and slack checks on the ECO's database, against
+signoff/pending; the scan shift through every chain of the ECO's netlist
+and its planted fault; and equivalence of that netlist with the RTL. Steps
+that do not read each other's results run side by side, at pinned thread
+counts, and the run closes with a count of passed and failed steps. Its
+time is recorded in runs/ci_time.rst.
 
-`make signoff` builds the layout to GDS and the hand-off views, runs the
-whole sign-off command and then the project's own checks, and passes only
-on SIGNOFF PASS with every check met.
+`make signoff` builds the base layout, the ECO on it to GDS and the
+hand-off views, runs the whole sign-off command on the ECO's configuration
+and then the project's own checks on the ECO's database, and passes only on
+SIGNOFF PASS with every check met. Engineering changes are described in
+[eco/README.rst](eco/README.rst).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make gds`, `make views`, `make picture`,
+`make route`, `make gds`, `make eco`, `make eco-gds`, `make views`,
+`make picture`, `make check-spares`, `make check-spares-fault`,
+`make bench-big-blob`, `make sim-compare`, `make sim-compare-fault`,
+`make mutant-proof`, `make mutant-proof-fault`,
 `make check-floorplan`, `make signoff-early`, `make equiv`,
 `make port-timing`, `make trunk-delay`, `make unit-tests`, `make views-fault`,
 `make port-table`,
@@ -162,7 +166,8 @@ reruns only when the content of its inputs changes.
 Required tools:
 
 - `signoff`, the machine's sign-off command, which judges the design
-  (configuration in signoff/ephraim_tld.toml)
+  (configuration of the release in signoff/ephraim_tld_spares_hold.toml,
+  of the base in signoff/ephraim_tld.toml)
 - the synthesis, layout, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), which also says which tool runs
   each step
@@ -178,8 +183,10 @@ Required tools:
 | tb/ | reference model and top-level testbench |
 | tests/unit/ | unit testbenches |
 | tests/scan/, tests/four_state/ | benches of the scan shift and four-state checks |
+| tests/cases/ | the metal-only ECO trial |
+| eco/ | engineering changes on the routed database, one folder each |
 | constraints/ | SDC for the functional and scan-shift modes |
-| flow/ | floorplan, rules, power grid, scan, placement, clock trunk, routing, GDS and view scripts |
+| flow/ | floorplan, rules, power grid, scan, placement, clock trunk, routing, ECO, spare cell, GDS and view scripts |
 | scripts/ | the project's own checks and the CI steps |
 | signoff/ | sign-off configuration, locked limits and open items |
 | tools/ | tool-specific make include, synthesis script and notes |
