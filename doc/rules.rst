@@ -9,15 +9,16 @@ counts what breaks them. Every count must be zero, and each is seen to fail
 on the planted database of ``make rule-report-fault``.
 
 The figures are those of ``make rule-report`` in the whole sign-off run of
-``make signoff`` from a clean checkout of commit b57a262, which carries the
-routed database of release 1.1 (run record: fourth sign-off run).
+``make signoff`` from a clean checkout of commit 67ee50b, which carries the
+routed database of release 1.2, the first ECO on release 1.1 (run record:
+fifth sign-off run).
 
 .. list-table::
    :header-rows: 1
 
    * - Count
      - Rule it checks
-     - Routed database of release 1.1
+     - Routed database of release 1.2
    * - shapes on reserved M6 and M7 tracks
      - every fifth M6 and M7 track, counted from the die origin, stays empty
        for the chip's routing over the block
@@ -37,8 +38,10 @@ routed database of release 1.1 (run record: fourth sign-off run).
        site of padding on each side
      - 0
 
-The report walked 141,260 routed nets with 2,808 trunk shapes, 456,474
-supply shapes and 63,393 listed cells in 913 rows:
+The report walked 141,958 routed nets with 2,808 trunk shapes, 456,474
+supply shapes and 63,567 listed cells in 913 rows. The ECO's 174 AO22x1
+spares are among the listed cells, with their padding kept when they were
+legalized:
 
 ::
 
@@ -50,7 +53,7 @@ supply shapes and 63,393 listed cells in 913 rows:
 The trunk is held to M6 and M7 in detailed routing by the router's own
 layer setting for nets, since its clock layer range binds only global
 routing (runs/, trunk pin access and reserved-track spacing). The SLVT share,
-which ``make slvt-share`` counts over 136,510 logic cells without fill, tap
-and decap cells, is 3.3% (4,462 cells: the trunk, the tap padding, and the
-branch and leaf buffers and clock gates below the taps) against the
-specification's 35%.
+which ``make slvt-share`` counts over 139,296 logic cells without fill, tap
+and decap cells, is 3.2% (4,462 cells: the trunk, the tap padding, and the
+branch and leaf buffers and clock gates below the taps, all from release
+1.1, since the ECO's cells are LVT) against the specification's 35%.

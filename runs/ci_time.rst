@@ -305,6 +305,18 @@ ran ``.ci/run`` with an empty home while no other run was active: 15 of 15
 steps passed in 1,502 s, the routed step the longest at 1,259 s and the
 function step 1,039 s.
 
+Release 1.2
+-----------
+
+CI now also runs the ECO after routing, the spare check and its planted
+fault, and the frozen check beside the routing check, all on the ECO's
+database. The whole CI script was not run on a clean clone for this change.
+Its new steps were run alone in the working checkout: the ECO in about
+three minutes at eight threads, the spare check and its fault about a minute
+each, scan shift 12 s, and equivalence of the ECO's netlist 53 s
+(runs/eco_1.rst). The ECO lies on the path to the routed checks, so the
+whole run is expected to take about three minutes longer than before.
+
 What failed or went unchecked
 -----------------------------
 

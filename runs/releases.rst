@@ -4,8 +4,9 @@ Releases
 A release is named by its commit. A tag made in a checkout does not travel
 with the repository, so no record rests on one. Each release is judged by
 ``make signoff`` from a clean checkout of its commit and by the sign-off
-command's release run (``signoff run signoff/ephraim_tld.toml --release``)
-on a clean checkout of the same commit.
+command's release run (``signoff run CONFIG --release``, with the
+configuration of the release's ECO from 1.2 on) on a clean checkout of the
+same commit.
 
 .. list-table::
    :header-rows: 1
@@ -32,3 +33,12 @@ on a clean checkout of the same commit.
        normalizer's stream delay loaded from stage 1, and the testbench's
        ports driven at the constraints' port delays; insertion 367.5 ps and
        skew 47.6 ps
+   * - 1.2
+     - 67ee50b
+     - not finished: 28 checks passed, mutants and DRC not reached (fifth
+       sign-off run record)
+     - not finished: stopped twice by its memory guard beside
+       ``make signoff``
+     - first ECO on release 1.1: 174 spare islands and hold buffers, hold at
+       FF +12.1 ps, setup at SS +20.0 ps, no placed cell moved; bench host
+       raising requests in the first allowed cycle

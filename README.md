@@ -10,58 +10,50 @@ SRAM macros placed in two rows.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed design of release 1.1 (commit b57a262): strip
+The picture shows the routed design of release 1.2 (commit 67ee50b): strip
 banks at the west end of both macro rows, then the banks of the four chains,
 the logic in the band between the rows, and the clock trunk on M6 and M7,
 which rises from the clock pin at the mouth of the first south channel and
-runs along the band to its columns and taps.
+runs along the band to its columns and taps. The spare islands and hold
+buffers of its ECO are too small to show at this scale.
 
 ## Status
 
-Release 1.1 is commit b57a262. `make signoff`, run once from a clean
-checkout of that commit, ended in SIGNOFF PASS with every project check
-met: the sign-off command passed 28 checks, with frozen, antenna, rebuilt,
-levels, faults and record not applicable, and the project's nine steps all
-passed, among them the clock check at 367.5 ps of insertion and 47.6 ps of
-skew (runs/signoff_4.rst). The command's release run
-(`signoff run --release`) on a second clean checkout of the same commit
-ended in SIGNOFF PASS with 29 checks passed, the record among them. Release
-1.1 is therefore signed off. Release 1.0 (commit 2425e3d) was not signed
-off, because its clock missed insertion and skew and the
-command's rtl check misread the normalizer's stream delay; the RTL change
-set of release 1.1 removed both causes.
+Release 1.2 is commit 67ee50b: the routed database of release 1.1 with its
+first engineering change, which adds 174 spare islands and hold buffers and
+moves no placed cell (eco/spares_hold, runs/eco_1.rst). Release
+1.2 is not signed off yet: `make signoff` from a clean checkout of that
+commit had passed 28 checks of the sign-off command, frozen among them, when
+it was stopped with the mutant and DRC checks unfinished, and the command's
+release run did not finish (runs/signoff_5.rst). Release 1.1 (commit
+b57a262) is signed off: `make signoff` and the release run both gave
+SIGNOFF PASS on clean checkouts of it (runs/signoff_4.rst). Release 1.0
+(commit 2425e3d) was not signed off.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| setup WNS at SS, with OCV | >= 0 ps | +20.0 ps at SS in the functional mode (+376.6 ps in shift) | make signoff, commit b57a262 |
-| hold at SS and FF | >= 0 ps | +17.0 ps at SS, +5.4 ps at FF, both modes | make signoff, commit b57a262 |
-| core clock skew | <= 60 ps | 47.6 ps (81.3 ps in release 1.0) | `make clock-skew`, sign-off parasitics, make signoff, commit b57a262 |
-| clock insertion delay | <= 380 ps | 367.5 ps (398.7 ps in release 1.0) | `make clock-skew`, sign-off parasitics, make signoff, commit b57a262 |
-| port flops from the mean clock arrival | <= 30 ps | 17.4 ps | `make clock-skew` in make signoff, commit b57a262 |
-| SLVT share of logic instances | <= 35% | 3.3% (trunk, tap padding and the cells below the taps) | `make slvt-share` in make signoff, commit b57a262 |
-| static IR drop per rail | <= 3% | 2.95% on VDD, 1.77% on VSS, at 266.2 mW (macro power an estimate) | make signoff, commit b57a262 |
-| rule report: shapes on reserved tracks | 0 | 0 | `make rule-report` in make signoff, commit b57a262 |
-| rule report: trunk and grid shapes within spacing of reserved tracks | 0 | 0 | `make rule-report` in make signoff, commit b57a262 |
-| rule report: trunk wire off M6 and M7 | 0 | 0 | `make rule-report` in make signoff, commit b57a262 |
-| rule report: listed cells without padding | 0 | 0 | `make rule-report` in make signoff, commit b57a262 |
-| router violations | 0 | 0 | routing step and make signoff, commit b57a262 |
-| DRC beyond the kit's stock markers | 0 | 0 on the 198 windows that the command samples (of 988) | make signoff, commit b57a262 |
-| LVS, equivalence, RTL match | pass | pass, pass, pass | make signoff, commit b57a262 |
-| sustained pixel rate | >= 1.45 Gpixel/s | 1.4514 Gpixel/s | bench workload, make signoff, commit b57a262 |
-| die area at RTL freeze | <= 94,000 um2 | 93,798 um2 (373.95 x 250.83 um) | make signoff, commit b57a262 |
-| utilization at the floorplan | 62% | 61.97% | `make check-floorplan` in make signoff, commit b57a262 |
+| setup WNS at SS, with OCV | >= 0 ps | +20.0 ps in the functional mode (+376.6 ps in shift) | make signoff, commit 67ee50b (stopped run) |
+| hold at SS and FF | >= 0 ps; ECO goal >= 10 ps at every corner | +31.7 ps at SS, +19.8 ps at TT, +12.1 ps at FF, both modes (+5.4 ps at FF in release 1.1) | make signoff, commit 67ee50b (stopped run) |
+| hold at the data input ports, FF | ECO aim 15 ps | +15.2 ps (`reg_wdata[1]`), `pix_valid` +21.9 ps | sign-off slack check on the ECO's database, runs/eco_1.rst |
+| core clock skew | <= 60 ps | 47.6 ps | `make clock-skew`, make signoff, commit b57a262; the ECO changed no clock cell, and the check was not reached in the run of 67ee50b |
+| clock insertion delay | <= 380 ps | 367.5 ps | as above |
+| SLVT share of logic instances | <= 35% | 3.2% | `make slvt-share` on the ECO's database, commit 096b1f1 |
+| static IR drop per rail | <= 3% | 2.95% on VDD, 1.77% on VSS, at 266.2 mW (macro power an estimate) | make signoff, commit 67ee50b (stopped run) |
+| rule report, all four counts | 0 | 0, 0, 0, 0 | `make rule-report` on the ECO's database, commit 096b1f1 |
+| router violations | 0 | 0 | sign-off routing check, make signoff, commit 67ee50b (stopped run) |
+| frozen base (ports, pins, pin order, outline, clock tree, placement, logic) | pass | pass: 2,786 cells added, 0 resized, moved or removed | make signoff, commit 67ee50b (stopped run) |
+| spare islands | present, unconnected | 174 islands, 2,610 cells, 1.92% of logic instances, nearest spare of each kind 21.1 um at most | `make check-spares`, commit 096b1f1 |
+| DRC beyond the kit's stock markers | 0 | 0 on 198 windows in release 1.1; not reached for 1.2 | make signoff, commit b57a262 |
+| LVS, equivalence, RTL match | pass | pass, pass, pass | make signoff, commit 67ee50b (stopped run) |
+| sustained pixel rate | >= 1.45 Gpixel/s | 1.4514 Gpixel/s | bench check, make signoff, commit 67ee50b (stopped run) |
+| die area at RTL freeze | <= 94,000 um2 | 93,798 um2 (373.95 x 250.83 um) | placement check, make signoff, commit 67ee50b (stopped run) |
 
-Every figure in the table comes from the whole sign-off run of `make
-signoff` from a clean checkout of commit b57a262 (runs/signoff_4.rst,
-recorded in runs/signoff.csv). The command's release run on another clean
-checkout of the same commit, which rebuilt the same layout byte for byte,
-gave the same figures, and its record check found all 14 within 2% of the
-row that the commit holds, that of release 1.0. The commits after b57a262
-add the records of these runs and mend the planted fault of `make
-clock-skew-fault`, and change nothing that the layout or the sign-off
-command reads. Releases are named by commit in runs/releases.rst. The
-run table and a record of each decisive run are in [runs/](runs/), and
-short summaries of timing, IR drop and the rule report in doc/.
+The figures marked "stopped run" come from the checks that the command had
+passed in `make signoff` from a clean checkout of commit 67ee50b before the
+run was stopped (runs/signoff_5.rst). The ECO's own record is
+runs/eco_1.rst, and releases are listed by commit in runs/releases.rst. The
+commits after 67ee50b add records and documents and change nothing that the
+layout or the sign-off command reads.
 
 Closed:
 
@@ -69,51 +61,55 @@ Closed:
   integration notes, the review table and the timing, IR and rule summaries
   (doc/)
 - RTL of every unit at full function, with unit tests; RTL freeze for
-  release 1.1 at commit a0689e2, which copies the wide clock gates and
-  gives the normalizer's delay the form that the rtl check reads
-  (runs/rtl_freeze.rst)
+  releases 1.1 and 1.2 at commit a0689e2 (runs/rtl_freeze.rst)
 - reference model and self-checking testbench with twelve runs, driving
-  and sampling the ports at the constraints' port delays, so that both
-  simulators give the same acknowledgement latency (runs/bench_port_timing.rst);
-  the sign-off command's mutant check catches 28 of 30 drawn mutants and
-  20 of 20 in control logic, with 98.46% of lines and 97.13% of branches
-  covered (make signoff, commit b57a262)
+  and sampling the ports at the constraints' port delays and raising each
+  register request in the first cycle that the interface allows; seeds 1 to
+  3 of every run give equal figures in Verilator and the four-state
+  simulator (`make sim-compare`, runs/simulator_seeds.rst)
 - synthesis, scan insertion (16 chains), floorplan, placement, the clock
   trunk, taps where the sinks are, SLVT branch and leaf buffers and clock
   gates below the taps, routing, fill and the GDS merge, with the
   manufacturability rules applied
+- the ECO flow on the routed database, physical and metal-only
+  (eco/README.rst), with its own sign-off configuration and frozen table;
+  the metal-only kind was tried once on spare island 0 (runs/eco_1.rst)
+- spare islands over the logic rows and their check with a planted fault
+  (`make check-spares`, `make check-spares-fault`)
+- hold of at least 10 ps at every corner in both modes, the ECO's goal, in the
+  slack check (the goals check was not reached on release 1.2)
 - clock insertion and skew (runs/clock_tree_3.rst)
-- the sign-off command's equiv and rtl checks, which are the sign-off
-  ones; `make equiv` remains CI's proof of the routed netlist against the
-  RTL, since CI does not run the command's rtl check (runs/rtl_check.rst)
-- the rule report at zero on all four counts, the trunk held to M6 and M7
-  (runs/rule_report_2.rst)
-- hand-off views from the routed database (`make views`: GDS, LEF, Liberty
-  at SS, TT and FF, SPEF, netlist, standalone SDC by mode), checked and
-  seen to fail on a damaged copy
+- the rule report at zero on all four counts (runs/rule_report_2.rst)
+- hand-off views from the ECO's routed database (`make views`), checked
+  and seen to fail on a damaged copy
 - the project's own checks: scan shift through every chain, the four-state
-  run after reset, the rule report, the SLVT share, and clock skew,
-  insertion, port flops and bank hold; each is seen to fail on a planted
-  fault, and the scan and four-state faults run only after their clean run
-- CI within its 30-minute aim on the present machine (runs/ci_time.rst)
+  run after reset, the rule report, the SLVT share, the spare islands, and
+  clock skew, insertion, port flops and bank hold; each is seen to fail on
+  a planted fault
 
 Open:
 
-- Two mutants of the sign-off command's draw for release 1.1 survive, and
-  neither has its better test yet. One holds bit 9 of the labeller's
-  feature write slice 7 at 0, bit 21 of a blob's strong-pixel sum, which
-  only a blob of over two million strong pixels sets, and no bench run
-  draws one. The other holds the tracker's mean update in its second step
-  (`phase == UpdateStep2` stuck at 1), of the kind that runs/mutants_2.rst
-  argues cannot change the ports, not proven. The check passes at 93.33%
-  against its 85%.
-- DRC reads the deck on a sample of the die's windows (198 of 988 in each
-  run), and the SRAM macros' power and IR drop are estimates from their
-  Liberty views and the specification's 1.5 mW per macro (3 mW per strip
-  bank). The macros have no layout in the kit, so the GDS holds them as
-  empty cells.
-- Static IR drop on VDD uses 98% of its limit, and hold at FF has 5.4 ps
-  of margin against flat chip timing.
+- Two mutants of the sign-off command's draw survive. One holds bit 21 of
+  a blob's strong-pixel sum at 0 in the labeller's feature write. A blob is
+  reported only if its box lies within the band's 8-bit size limits, at
+  most 65,025 pixels, and the sum is otherwise only tested against zero,
+  so no output can show that bit: `make bench-big-blob` draws exactly 2^21
+  strong pixels in one blob and passes on the RTL and on a copy with the
+  mutant. It is not in the command's benches, since Verilator would take
+  minutes for its two million cycles. The other holds the tracker's mean
+  update in its second step; the equivalence checker left the proof that
+  it changes no port of the tracker undecided after 900 s
+  (runs/mutant_proof.rst).
+- DRC reads the deck on a sample of the die's windows (198 of 988 in the release 1.1 run; no DRC run finished on the layout of release 1.2), and the
+  SRAM macros' power, timing and IR drop are estimates from their Liberty
+  views and the specification's fixed figures. The macros have no layout
+  in the kit, so the GDS holds them as empty cells.
+- Static IR drop on VDD uses 98% of its limit. Flat chip timing of
+  the block inside the chip has not been run.
+- In the bench's reload run, the bench cannot see the cycle in which the
+  core ends a cascade load, so a candidate lost between that cycle and the
+  acknowledgement may have either verdict. Seeds above 3 were not compared
+  between the simulators.
 - The chain is about 18,200 cells against the plan's 7,500
   (runs/first_synthesis.rst), so the block has four chains, the bottom of
   the planned range, and about 115,000 cells.
