@@ -149,8 +149,10 @@ hold at its own extraction, which sign-off reads as +15.2 ps at worst.
 Clock
 -----
 
-``make clock-skew`` on the same database, with the sign-off command's SS
-parasitics, reads:
+``make clock-skew`` on the routed database of release 1.1 (commit b57a262),
+with the sign-off command's SS parasitics, read the lines below. The ECO
+added no clock cell and moved none, and the run of release 1.2 was stopped
+before this check, so it was not read again:
 
 ::
 
