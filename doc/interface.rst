@@ -216,6 +216,18 @@ abandons also ends with these records. Its candidates are judged with the
 strip rows that were complete when it was abandoned, so its records do not
 wait for the stream's next ``pix_sof``.
 
+A stream holds at most 15 frames that wait for the tracker. A frame waits
+from the ``pix_sof`` that starts it until the tracker begins the update of
+its frame end. A ``pix_sof`` that finds 15 frames of its stream waiting
+starts no frame and adds one to the stream's count in ``FRAME_DROPS``. It
+still ends the stream's open frame, as any ``pix_sof`` does, and the lines
+that follow it are dropped until the stream's next ``pix_sof`` that starts
+a frame. A refused frame sends no records and takes no frame number. The
+records of every frame that was taken therefore come once and in frame
+order, and the stream takes frames again as soon as the tracker begins the
+next update. A receiver that holds ``lamp_ready`` low for more than about
+15 frames of a stream sees ``FRAME_DROPS`` grow.
+
 While ``lamp_ready`` stays high, the records of one frame end leave at a
 fixed pace. A record is transferred 9 ``clk`` cycles after the record before
 it, plus 1 cycle for each lamp number between the two that is not live and 8
@@ -380,6 +392,10 @@ Addresses are word addresses. Fields not listed read 0.
      - ``TRACK_DROPS``
      - R
      - 15:0 verified candidates with no free lamp, saturating
+   * - 0x0008
+     - ``FRAME_DROPS``
+     - R
+     - 15:0 main, 31:16 tele: frames refused at ``pix_sof`` because 15 frames of the stream waited for the tracker, saturating
    * - 0x0010
      - ``TRACK_CONFIG``
      - RW

@@ -161,9 +161,7 @@ the order in which the frames ended, whatever its closing progress, so
 every chain reports them in one order. Because the candidate queues hold a
 chain that has given the end of a frame until every chain has given it,
 chains that differed in this order could each wait for the other for good.
-A chain keeps the order of up to 64 frame ends that wait behind a full
-queue, which a tracker held for more than about 30 frames of both streams
-can exceed. While the closing of two earlier frames of a stream is still
+While the closing of two earlier frames of a stream is still
 outstanding, no label of that stream is free, so the runs that need a new
 label are dropped by the rule above.
 
