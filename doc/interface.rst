@@ -178,24 +178,28 @@ The block checks the marks of each stream. The following are mark errors:
 - ``pix_sol`` while a line of the stream is open (``pix_sof`` included)
 - a pixel at x = 3840, that is, a line longer than 3840 pixels
 - ``pix_eol`` on a line shorter than 64 pixels
-- a line that starts less than 16 cycles after the last line ended
+- a line whose first pixel follows fewer than 16 idle cycles after the last
+  pixel of the line before
 - ``pix_eof`` while the stream has no open frame
 - a line at y = 2160, that is, a frame longer than 2160 lines
 
 The checks read ``pix_sof`` as a ``pix_sol`` and ``pix_eof`` as a
-``pix_eol``. The 16 cycles count from the last pixel with ``pix_eol`` of
-either stream, taken or not, or from the last abandoned line. A line that
-starts while the other stream's line is open therefore counts as an error of
-the starting stream. The gap and height checks apply only to a line that the
+``pix_eol``. The idle cycles count from the last pixel with ``pix_eol`` of
+either stream, taken or not, or from the last abandoned line, and a pixel
+outside a line without ``pix_eol`` counts as idle. A line that starts while
+the other stream's line is open therefore counts as an error of the
+starting stream. The gap and height checks apply only to a line that the
 stream would take (a line with ``pix_sof``, or any line while its frame is
 open), and other lines are dropped without a count. A ``pix_eof`` with no
-open frame counts every time, so a frame that fails and still ends with
-``pix_eof`` counts two errors. A pixel counts at most one error.
+open frame counts every time, inside a line or outside one. A frame that
+fails and still ends with ``pix_eof`` therefore counts two errors. A pixel
+counts at most one error.
 
 A mark error adds one to the stream's count in ``MARK_ERRORS``. The pixel
 that shows it is dropped, the stream's open frame is abandoned, and the
 stream takes nothing until its next ``pix_sof``. Pixels outside a line
-(no ``pix_sol`` since the last ``pix_eol``) are dropped without a count.
+(no ``pix_sol`` since the last ``pix_eol``) are dropped, and of these only a
+``pix_eof`` with no open frame counts.
 After a core reset, each stream takes nothing until its next ``pix_sof``.
 
 Lamp records
@@ -210,7 +214,8 @@ from the edge that Resets gives until the reset has ended.
 
 At the end of each frame of a stream, every live lamp of that stream sends
 one record, in ascending lamp number. Records of the two streams do not
-interleave. While ``lamp_ready`` is low the tracker waits, and candidates
+interleave. While ``lamp_ready`` is low, records wait in a two-entry output
+stage, and the tracker waits when a record finds it full. Candidates then
 wait in their queues until those are full. A frame that a mark error
 abandons also ends with these records. Its candidates are judged with the
 strip rows that were complete when it was abandoned, so its records do not
@@ -313,11 +318,10 @@ synchronizer in its own domain. Only control state is reset: flops that
 hold data, and the memories, keep their contents. The clock of a domain
 must run during its reset for at least four cycles.
 
-Because the assertion does not wait for a clock edge, the control outputs
-follow a reset after a fixed number of edges of their own clock, whatever
-the phase of the fall. ``lamp_valid`` is low from the second rising edge of
-``clk`` after ``rst_n`` falls, and ``reg_ack`` is low from the first rising
-edge of ``reg_clk`` after ``reg_rst_n`` falls.
+``lamp_valid`` is low from the second rising edge of ``clk`` after ``rst_n``
+falls, or the third when the fall comes just before an edge. ``reg_ack`` is
+low from the first or second rising edge of ``reg_clk`` after ``reg_rst_n``
+falls.
 
 .. list-table::
    :header-rows: 1
@@ -326,8 +330,9 @@ edge of ``reg_clk`` after ``reg_rst_n`` falls.
      - Outcome
    * - core reset alone
      - Pixels are dropped and ``lamp_valid`` is low. The bands, the
-       tracker settings, the cascade length and every lamp are cleared;
-       the cascade words stay. A register access that is waiting is
+       tracker settings, ``VERIFY_RECT``, ``CONTROL``, the cascade length,
+       the counters and every lamp take their reset values, and the
+       cascade words stay. A register access that is waiting is
        performed once after the reset ends. An access that the core had
        completed before the reset is acknowledged if the register side had
        seen its completion, and otherwise performed again after the reset,
@@ -345,8 +350,10 @@ edge of ``reg_clk`` after ``reg_rst_n`` falls.
    * - first cycle after a reset
      - A request raised in the first cycle after ``reg_rst_n`` is
        released waits until the port is ready and is then performed. A
-       pixel with ``pix_sof`` in the first cycle after ``rst_n`` is
-       released starts a frame.
+       pixel with ``pix_sof`` in the first cycle after ``rst_n`` rises
+       starts a frame when ``rst_n`` rises at least the synchronizer's
+       recovery time before the first rising edge of ``clk``, and from the
+       second cycle on it always does.
 
 Register map
 ------------
@@ -387,7 +394,7 @@ Addresses are word addresses. Fields not listed read 0.
    * - 0x0006
      - ``UNVERIFIED``
      - R
-     - 15:0 candidates whose rectangle was no longer held, saturating
+     - 15:0 candidates passed on as unverified (rectangle empty or no longer held, or frame too old), saturating
    * - 0x0007
      - ``TRACK_DROPS``
      - R
@@ -447,12 +454,13 @@ Bands
 
 The four band registers of a chain are staging registers. Writing
 ``BAND_CONTROL`` with bit 31 set commits the staged band. At its next
-``pix_sof`` each stream copies a committed band into its own working copy,
-and the commit bit reads 1 until both streams have taken it. A frame is
-therefore always thresholded with one whole band. A write to any band
-register of a chain whose commit is pending waits inside the core until
-both streams have taken the band; with a stream stopped, it waits until that
-stream's next ``pix_sof`` or a core reset. Reads return the staged values.
+``pix_sof`` that starts a frame, each stream copies a committed band into
+its own working copy, and the commit bit reads 1 until both streams have
+taken it. A frame is therefore always thresholded with one whole band. A
+write to any band register of a chain whose commit is pending waits inside
+the core until both streams have taken the band; with a stream stopped, it
+waits until that stream's next ``pix_sof`` that starts a frame, or a core
+reset. Reads return the staged values.
 
 Cascade load
 ~~~~~~~~~~~~
@@ -497,7 +505,7 @@ since the last stump write writes the staging register's old value.
    * - 52:37
      - stage threshold, signed
    * - 63:53
-     - reserved
+     - reserved, stored and read back, not used
 
 Requests that meet
 ------------------
@@ -516,7 +524,8 @@ Requests that meet
    * - stump write outside a load
      - ignored
    * - band write against traffic
-     - takes effect at the next ``pix_sof`` of each stream after its commit
+     - takes effect at the next ``pix_sof`` that starts a frame in each
+       stream after its commit
    * - band write while a commit is pending
      - waits until both streams have taken the band
    * - register access against a core reset
@@ -524,7 +533,8 @@ Requests that meet
    * - register access against a register reset
      - abandoned; the next one waits until the core is idle
    * - ``lamp_ready`` against the tracker
-     - the tracker holds; every record is delivered once
+     - records wait in the output stage, and the tracker holds while it is
+       full; every record is delivered once
    * - run table and feature store port of a chain
      - shared by line processing, updates and closing as the specification
        states; losses are counted and the blobs concerned are never reported

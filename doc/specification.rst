@@ -77,9 +77,8 @@ Threshold chains
 ----------------
 
 Each chain holds a working band for each stream, copied from its staged
-band at that stream's ``pix_sof`` when a commit is pending (interface
-description, Bands). A disabled chain finds nothing, but still ends its
-frames.
+band when a commit is pending (interface description, Bands). A disabled
+chain finds nothing, but still ends its frames.
 
 Masks
 ~~~~~
@@ -88,7 +87,8 @@ For each pixel:
 
 - strong = 1 if r_low <= r <= r_high and g_low <= g <= g_high of the strong
   box, and Y8 >= luma floor
-- weak = 1 if the same holds for the weak box, or if strong is 1
+- weak = 1 if r and g lie in the weak box and Y8 >= luma floor, or if
+  strong is 1
 
 With erosion disabled, the labelled mask of line y is the weak mask of
 line y, with its strong bits. With erosion enabled, the labelled mask of
@@ -239,7 +239,7 @@ once the frame has ended (no limit before).
 
 A rectangle left empty by the clipping, which happens when the box lies
 below the last complete row of an ended frame or beyond the first line's
-width, is passed on as unverified.
+width, is passed on as unverified and counted in ``UNVERIFIED``.
 
 Order
 ~~~~~
@@ -352,6 +352,6 @@ allocation from the next candidate on.
 
 The tracker handles one entry at a time. A candidate takes 75 to 85
 cycles, because every lamp number of its stream is visited once. A
-frame update takes one cycle per lamp that is not live, 9 per live lamp
-and 8 more per lamp that it frees, plus any time that ``lamp_ready`` is
-low (interface description, Lamp records).
+frame update takes one cycle per lamp that is not live, 9 per lamp that
+sends a record and 8 per lamp that it frees, plus any time that it waits
+on ``lamp_ready`` (interface description, Lamp records).

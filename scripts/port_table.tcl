@@ -40,6 +40,9 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
+if {$die_width <= 0 || $die_height <= 0} {
+  error "tables: $layout_def gives no die area"
+}
 
 # Collect the port delays, loads and bounds that each mode's constraints give
 proc logical_lines {path} {
@@ -279,6 +282,17 @@ dict for {name rows} $tables {
   set lines [concat [lrange $lines 0 $begin] [list ""] [list_table $rows] [list ""] [lrange $lines $end end]]
   puts "tables: $name, [expr {[llength $rows] - 1}] rows"
 }
+
+# Give the die size in the text before the port table
+set die_pattern {^The die is [0-9.]+ by [0-9.]+ um}
+set die_line [lsearch -regexp $lines $die_pattern]
+if {$die_line < 0} {
+  error "tables: $document has no line that gives the die size"
+}
+set die_text "The die is [number $die_width] by [number $die_height] um"
+lset lines $die_line [regsub $die_pattern [lindex $lines $die_line] $die_text]
+puts "tables: die, [number $die_width] by [number $die_height] um"
+
 set file [open $document w]
 puts $file [join $lines \n]
 close $file
