@@ -56,10 +56,11 @@ core, and registers in neighbouring clusters talk to each other.
      - Place
    * - entry
      - BUFx12f SLVT
-     - beside the clock pin, at the mouth of the first channel of the south row
-   * - root, three repeaters
+     - at the mouth of the first channel of the south row, the nearest rows
+       to the clock pin at the southwest corner
+   * - root, two repeaters
      - BUFx12f SLVT
-     - at most 100 um apart, up the channel and along the band to its centre
+     - at most 150 um apart, up the channel and along the band to its centre
    * - half
      - BUFx24 SLVT
      - middle of the west and the east half of the band
@@ -85,15 +86,20 @@ BUFx24 in LVT and SLVT, spans of 50 to 250 um) gave the least delay per
 100 um. Spans of 50 and 75 um cost 38 to 61 ps per 100 um, because a stage's
 own delay dominates, and 250 um cost 39 to 47 ps, because the wire does.
 
-Trunk wires are routed on M6 and M7 only, with a rule of double spacing at
-the least width. The kit's M6 and M7 have no 64 nm width, so the plan's
-double-width wire cannot be drawn. At the least width a trunk wire on the
-track next to a reserved track leaves a whole spacing and more to a wire
-that the chip later places there. Only the trunk nets carry the clock
-signal type, which holds them to the trunk layers in routing, and the
-router routes them first. The rule report counts shapes on reserved tracks,
-trunk wire off M6 and M7 beyond the pin via stacks, and listed cells
-without padding. Every count must be zero.
+Every clock net above the leaf buffers is routed on M6 and M7 only, with a
+rule of double spacing at the least width: the clock pin's net, the trunk,
+the padding at the taps, the tap nets, the branch nets and the nets from the
+clock gates to their leaf buffers, for both clocks. The kit's M6 and M7 have
+no 64 nm width, so the plan's double-width wire cannot be drawn. At the least
+width a wire on the track next to a reserved track leaves a whole spacing
+and more to a wire that the chip later places there. The flow finds these
+nets from the clock pins down, as every clock net that drives a buffer, an
+inverter or a clock gate, and only they carry the clock signal type, which
+holds them to the two layers in routing. The leaf nets, from a leaf buffer
+to its registers and from a bank's branch buffer to the bank's clock pin,
+are routed as signal nets. The rule report counts shapes on reserved
+tracks, wire of those clock nets off M6 and M7 beyond the pin via stacks,
+and listed cells without padding. Every count must be zero.
 
 Below the taps
 ~~~~~~~~~~~~~~

@@ -286,10 +286,17 @@ Pins
      - Pins
      - Edge
      - Reason
-   * - ``clk``, ``rst_n``
-     - 2
-     - southwest corner
-     - The chip's clock spine delivers the root there.
+   * - ``clk``
+     - 1
+     - south, at the southwest corner
+     - The chip's clock spine delivers the root there. The pin's net runs
+       on M6 and M7 over the first strip bank to the first trunk buffer at
+       the mouth of the first south channel, and its delay counts in the
+       block's insertion delay.
+   * - ``rst_n``
+     - 1
+     - south, at the mouth of the first south channel
+     - beside the first trunk buffer, near the core reset synchronizer
    * - ``pix_*``
      - 36
      - east, across the band

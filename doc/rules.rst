@@ -29,9 +29,9 @@ fifth sign-off run).
        least-width wire on the track, so that the chip's router can use it
      - 0
    * - trunk shapes off M6 and M7 beyond pin via stacks
-     - clock wiring from the root to the tap buffers uses only M6 and M7; a
-       shape on a lower layer passes only as part of the via stack over a
-       pin of its own net
+     - clock wiring from the root to the buffers driving leaf clusters uses
+       only M6 and M7; a shape on a lower layer passes only as part of the
+       via stack over a pin of its own net
      - 0
    * - sides of listed cells without a free site
      - cells with five or more signal pins, scan flops included, have one

@@ -56,8 +56,8 @@ foreach inst $delay_buffers {
   $inst setDoNotTouch 1
 }
 
-# Leaf nets are routed as signals, only the trunk keeps the clock type
-apply_trunk_rule $trunk_nets
+# Put every clock net above the leaf buffers of both clocks on the trunk layers
+apply_trunk_rule [clock_rule_nets $clock_ports]
 save_stage tree
 
 # Time against the built tree, with port budgets from the mean arrival

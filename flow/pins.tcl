@@ -72,9 +72,10 @@ place_edge_pins $names west M4 [expr {$band_middle - $span}] [expr {$band_middle
 place_edge_pins [port_names lamp_*] north M5 [expr {$core_left + 2.0}] [expr {$die_middle_x - 2.0}]
 place_edge_pins [port_names reg_*] north M5 [expr {$die_middle_x + 2.0}] [expr {$core_right - 2.0}]
 
-# Bring the clock in at the southwest corner on a trunk layer, with the reset beside it
-# The clock pin sits at the mouth of the first channel of the south row, so the first trunk
-# buffer stands beside the pin and not above the corner bank.
+# Take the clock at the southwest corner, where the chip's spine delivers it
+# The corner lies over the first strip bank, so the pin's net runs on the trunk layers to the
+# first trunk buffer at the mouth of the first south channel, and that wire counts in the
+# block's insertion delay. The reset pin stands at the channel mouth beside that buffer.
 set south_edges {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock] && [microns [[$inst getBBox] yMin]] < $die_middle_y} {
@@ -82,7 +83,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set south_edges [lsort -real -index 0 $south_edges]
-set clock_x [expr {([lindex $south_edges 0 1] + [lindex $south_edges 1 0]) / 2.0}]
-place_edge_pins [list clk] south M7 [expr {$clock_x - 1.0}] [expr {$clock_x - 1.0}]
-place_edge_pins [list rst_n] south M5 [expr {$clock_x + 1.0}] [expr {$clock_x + 1.0}]
+set channel_x [expr {([lindex $south_edges 0 1] + [lindex $south_edges 1 0]) / 2.0}]
+place_edge_pins [list clk] south M7 1.0 1.0
+place_edge_pins [list rst_n] south M5 [expr {$channel_x + 1.0}] [expr {$channel_x + 1.0}]
 puts "pins: band from [format %.2f $band_bottom] to [format %.2f $band_top] um"

@@ -179,8 +179,8 @@ proc create_trunk_rule {} {
 }
 
 # Hold trunk nets to the trunk layers with the trunk rule
-# Routing takes the clock layer range for nets of signal type CLOCK only, so every other
-# clock net is routed as a signal net once the trunk is marked.
+# Routing takes the clock layer range for nets of signal type CLOCK only, so the leaf nets
+# are routed as signal nets once the nets above them are marked.
 proc apply_trunk_rule {trunk_nets} {
   set rule [[ord::get_db_block] findNonDefaultRule trunk]
   foreach net [[ord::get_db_block] getNets] {
@@ -193,6 +193,46 @@ proc apply_trunk_rule {trunk_nets} {
     $net setNonDefaultRule $rule
   }
   puts "rules: [llength $trunk_nets] trunk nets on the trunk layers"
+}
+
+# Find the clock nets from the clock ports down to the inputs of the leaf buffers
+# A net that drives a buffer, an inverter or a clock gate's clock pin lies above the leaf
+# clusters and takes the trunk rule: the root and trunk, the tap padding, the tap, branch and
+# gate nets. A net that drives only register and bank clock pins is a leaf net.
+proc clock_rule_nets {port_names} {
+  set block [ord::get_db_block]
+  set found {}
+  set pending {}
+  foreach name $port_names {
+    lappend pending [[$block findBTerm $name] getNet]
+  }
+  while {$pending != {}} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set outputs {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match ICG* $master_name] && [[$iterm getMTerm] getName] == "CLK"} {
+        lappend outputs [$inst findITerm GCLK]
+      } elseif {[string match BUF* $master_name] || [string match INV* $master_name]} {
+        lappend outputs [$inst findITerm Y]
+      }
+    }
+    if {$outputs == {} || [lsearch -exact $found $net] >= 0} {
+      continue
+    }
+    lappend found $net
+    foreach output $outputs {
+      if {[$output getNet] != "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return $found
 }
 
 # List the cells that take padding: five or more signal pins, clock included

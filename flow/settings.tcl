@@ -29,6 +29,7 @@ set site_name        asap7sc7p5t
 set signal_layers    M2-M7
 set clock_layers     M2-M7
 set trunk_layers     M6-M7
+set clock_ports      {clk reg_clk}
 set power_pin_layers {M8 M9}
 set tap_master       TAPCELL_ASAP7_75t_L
 # Flow-inserted and resized cells stay in LVT, the primary threshold

@@ -1,14 +1,14 @@
 # Clock trunk
 
 # Trunk cells and spacing
-# A stage of BUFx12f SLVT with 100 um of M6 or M7 took 36 ps at SS, the fastest of the
-# buffers measured (runs/placement_2). Column buffers drive four taps and the taps drive
-# the leaf trees, so they are larger.
+# BUFx12f SLVT was the fastest of the buffers measured (runs/placement_2), with the least
+# delay per 100 um of M6 and M7 at SS at a span of 150 um. Column buffers drive four taps and
+# the taps drive the leaf trees, so they are larger.
 set repeater_master    BUFx12f_ASAP7_75t_SL
 set half_master        BUFx24_ASAP7_75t_SL
 set column_master      BUFx16f_ASAP7_75t_SL
 set tap_master         BUFx24_ASAP7_75t_SL
-set repeater_spacing   100.0
+set repeater_spacing   150.0
 set taps_per_column    4
 set tap_group_span     60.0
 set tap_load           50
@@ -96,14 +96,29 @@ proc logic_band {} {
   return [list [microns $bottom] [microns $top]]
 }
 
+# Find the middle of the channel between the first two banks of the south row
+proc first_channel_middle {} {
+  set block [ord::get_db_block]
+  set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] < $middle} {
+      lappend edges [list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]]
+    }
+  }
+  set edges [lsort -real -index 0 $edges]
+  return [expr {([lindex $edges 0 1] + [lindex $edges 1 0]) / 2.0}]
+}
+
 # Lay the trunk from the clock pin to the centre of the band, then split it evenly
-# Every tap sees the same buffers and nearly the same wire from the pin: the root runs up the
-# first south channel and along the band to its centre, one stage reaches the middle of each
-# half, and each of those drives eight column buffers across its half. Each column buffer
-# drives the taps of its column, which stand where its sinks are: the sinks of the column
-# are split into compact groups of nearly equal count, and each group gets a tap at its
-# centre, which drives the group directly. Sinks in the channels between the banks are
-# then as near their tap as those in the band.
+# Every tap sees the same buffers and nearly the same wire from the pin. The pin's net runs
+# from the corner to the mouth of the first south channel, the root runs up that channel and
+# along the band to its centre, one stage reaches the middle of each half, and each of those
+# drives eight column buffers across its half. Each column buffer drives the taps of its
+# column, which stand where its sinks are: the sinks of the column are split into compact
+# groups of nearly equal count, and each group gets a tap at its centre, which drives the
+# group directly. Sinks in the channels between the banks are then as near their tap as those
+# in the band.
 proc build_trunk {sinks} {
   global taps_per_column tap_group_span tap_load heavy_column_master trunk_nets tap_nets taps half_master column_master tap_master
   set block [ord::get_db_block]
@@ -115,10 +130,10 @@ proc build_trunk {sinks} {
   lassign [logic_band] band_bottom band_top
   set band_middle [expr {($band_bottom + $band_top) / 2.0}]
 
-  # Drive the trunk from a buffer beside the clock pin
+  # Drive the trunk from a buffer at the mouth of the first south channel, the nearest rows
+  # to the clock pin at the corner
   set clock_net [[$block findBTerm clk] getNet]
-  set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-  set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set entry_x [first_channel_middle]
   foreach iterm $sinks {
     if {[$iterm getNet] != "NULL"} {
       $iterm disconnect
@@ -126,11 +141,11 @@ proc build_trunk {sinks} {
   }
   set entry_y [expr {$core_bottom + 1.0}]
   lappend trunk_nets $clock_net
-  set net [trunk_buffer entry $pin_x $entry_y $clock_net]
+  set net [trunk_buffer entry $entry_x $entry_y $clock_net]
 
   # Run to the centre of the band
   set centre_x [expr {$core_left + $core_width / 2.0}]
-  set net [trunk_segment root $pin_x $entry_y $centre_x $band_middle $net]
+  set net [trunk_segment root $entry_x $entry_y $centre_x $band_middle $net]
 
   # Sort the sinks into the 16 columns
   set column_width [expr {$core_width / 16.0}]

@@ -123,8 +123,8 @@ foreach bterm [$block getBTerms] {
     lamp_*  { set ok [expr {$edge == "north" && $x < $die_width / 2}] }
     reg_*   { set ok [expr {$edge == "north" && $x >= $die_width / 2}] }
     scan_*  { set ok [expr {$edge == "west"}] }
-    clk     -
-    rst_n   { set ok [expr {$x + $y < 0.1 * ($die_width + $die_height)}] }
+    clk     { set ok [expr {$edge == "south" && $x + $y < 2.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}] }
+    rst_n   { set ok [expr {$edge == "south" && $x + $y < 0.1 * ($die_width + $die_height)}] }
     default { set ok 0 }
   }
   if {!$ok} {

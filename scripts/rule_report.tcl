@@ -170,16 +170,8 @@ proc over_pin {boxes x1 y1 x2 y2} {
   return 0
 }
 
-# Find the trunk nets by their type and rule
-set trunk_rule [$block findNonDefaultRule trunk]
-set trunk_nets {}
-if {$trunk_rule != "NULL"} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] == "CLOCK" && [$net getNonDefaultRule] == $trunk_rule} {
-      lappend trunk_nets $net
-    }
-  }
-}
+# Find the clock nets from the clock ports down to the inputs of the leaf buffers
+set trunk_nets [clock_rule_nets $clock_ports]
 lassign [lmap name [split $trunk_layers -] {[$tech findLayer $name] getRoutingLevel}] low_level high_level
 set trunk_layer_names {}
 foreach layer [routing_layers] {
@@ -378,7 +370,7 @@ if {$routed == 0} {
   error "rules: no routed wires in $database"
 }
 if {[llength $trunk_nets] == 0} {
-  error "rules: no trunk nets (signal type CLOCK with rule trunk) in $database"
+  error "rules: no clock nets above the leaf buffers in $database"
 }
 if {$grid_shapes == 0} {
   error "rules: no supply special wires in $database"
