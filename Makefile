@@ -16,17 +16,19 @@ PNR          ?= $(PNR_EXE) -exit -no_init
 VIEWER       ?= openroad -exit -no_init
 SIGNOFF      ?= signoff
 
-# Engineering change on the routed database of the release
+# Engineering change on a routed database
 # Each change has a folder in eco/ with its change script and a make include that names its
-# kind (physical or metal) and the database it starts from. The ECO's database then feeds the
-# GDS, the views and sign-off of the release.
-ECO          ?= spares_hold
+# kind (physical or metal) and the database it starts from. `make eco ECO=NAME` applies one to
+# a copy. The release's own layout is the base flow's, so no change is part of the build.
+ECO          ?=
+ifneq ($(ECO),)
 ECO_DIR      ?= eco/$(ECO)
 include $(ECO_DIR)/eco.mk
 ECO_BUILD    := build/eco/$(ECO)
 ECO_SCRIPTS   = $(addprefix flow/,settings.tcl rules.tcl spares.tcl eco.tcl) $(ECO_DIR)/change.tcl $(ECO_DIR)/eco.mk $(FLOW_HOOKS)
 ECO_ENV       = FLOW_RESULTS=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) ECO_CHANGE=$(ECO_DIR)/change.tcl ECO_KIND=$(ECO_KIND) \
                 ECO_TYPICAL_LIBS="$(TYPICAL_LIBS)"
+endif
 
 export FLOW_KIT     := $(KIT)
 export FLOW_RESULTS := $(BUILD)
@@ -35,7 +37,7 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC     := $(SDC)
 export CHAINS
 
-.PHONY: all kit floorplan place cts route picture check-floorplan signoff-early trunk-delay clean FORCE
+.PHONY: all kit floorplan place cts route finish picture check-floorplan signoff-early trunk-delay clean FORCE
 all: place
 
 # Kit views for the run-time copy
@@ -79,7 +81,7 @@ kit: $(KIT)/kit.done
 FLOORPLAN_SCRIPTS := $(addprefix flow/,settings.tcl rules.tcl macros.tcl pins.tcl power.tcl scan.tcl floorplan.tcl)
 PLACE_SCRIPTS     := $(addprefix flow/,settings.tcl rules.tcl scan.tcl timing.tcl place.tcl)
 CTS_SCRIPTS       := $(addprefix flow/,settings.tcl rules.tcl trunk.tcl leaves.tcl timing.tcl cts.tcl) $(FLOW_HOOKS)
-ROUTE_SCRIPTS     := $(addprefix flow/,settings.tcl rules.tcl trunk.tcl timing.tcl route.tcl) $(FLOW_HOOKS)
+ROUTE_SCRIPTS     := $(addprefix flow/,settings.tcl rules.tcl trunk.tcl spares.tcl timing.tcl route.tcl) $(FLOW_HOOKS)
 
 $(BUILD)/floorplan.sum: FORCE $(NETLIST) | $(KIT)/kit.done
 	$(call stamp,$(NETLIST) $(FLOORPLAN_SCRIPTS) $(KIT)/inputs.sum,CHAINS=$(CHAINS))
@@ -105,14 +107,31 @@ $(BUILD)/route.sum: FORCE $(BUILD)/cts.odb $(SDC)
 $(BUILD)/final.odb: $(BUILD)/route.sum
 	$(PNR) -threads $(THREADS) -log $(BUILD)/route.log flow/route.tcl
 
+# Repair the last hold misses on the extracted wires of the routed database
+# The engineering change script runs it, so that no routed cell moves or changes size and
+# only the nets of the new buffers are routed again.
+FINISH         := $(BUILD)/finish
+FINISH_SCRIPTS := $(addprefix flow/,settings.tcl rules.tcl spares.tcl eco.tcl finish.tcl) $(FLOW_HOOKS)
+$(FINISH)/final.def $(FINISH)/final.v: $(FINISH)/final.odb ;
+
+$(FINISH)/finish.sum: FORCE $(BUILD)/final.odb $(SDC)
+	$(call stamp,$(BUILD)/final.def $(SDC) $(FINISH_SCRIPTS) $(KIT)/inputs.sum,)
+
+$(FINISH)/final.odb: $(FINISH)/finish.sum
+	FLOW_RESULTS=$(FINISH) ECO_BASE=$(BUILD) ECO_CHANGE=flow/finish.tcl ECO_KIND=physical ECO_TYPICAL_LIBS="$(TYPICAL_LIBS)" \
+	  $(PNR) -threads $(THREADS) -log $(FINISH)/finish.log flow/eco.tcl > $(FINISH)/finish.out 2>&1 \
+	  || { tail -20 $(FINISH)/finish.out; exit 1; }
+	@grep "^eco: " $(FINISH)/finish.out
+
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/final.odb
+finish: $(FINISH)/final.odb
 
 # Picture of the routed layout
-picture: $(ECO_BUILD)/final.odb
-	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(ECO_BUILD)/final.def FLOW_PICTURE=$(abspath $(BUILD)/layout.png) $(VIEWER) flow/picture.tcl
+picture: $(FINISH)/final.odb
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(FINISH)/final.def FLOW_PICTURE=$(abspath $(BUILD)/layout.png) $(VIEWER) flow/picture.tcl
 	convert $(BUILD)/layout.png -resize 720x -colors 16 $(PICTURE)
 
 check-floorplan: $(BUILD)/placed.odb
@@ -149,7 +168,7 @@ unit-tests:
 # Scan shift through every chain of a gate netlist
 # Each clean run leaves a pass mark beside its inputs, and its planted fault runs only
 # after it, so that a check that fails for another reason cannot pass as a caught fault.
-SCAN_NETLIST ?= $(ECO_BUILD)/final.v
+SCAN_NETLIST ?= $(FINISH)/final.v
 SCAN_PASS    := $(SCAN_NETLIST).scan_shift.pass
 .PHONY: scan-shift scan-shift-fault four-state four-state-fault
 scan-shift: $(SCAN_PASS)
@@ -182,17 +201,18 @@ four-state-fault: $(FOUR_STATE_PASS)
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: gds views
-gds: $(BUILD)/final.gds
+gds: $(FINISH)/final.gds
 
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py | $(KIT)/kit.done
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) flow/gds.py $(BUILD)/final.def $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
-	@grep "^gds: " $(BUILD)/gds.log
+$(FINISH)/final.gds: $(FINISH)/final.odb flow/gds.py | $(KIT)/kit.done
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) flow/gds.py $(FINISH)/final.def $@ > $(FINISH)/gds.log 2>&1 \
+	  || { tail -20 $(FINISH)/gds.log; exit 1; }
+	@grep "^gds: " $(FINISH)/gds.log
 
 # Hand-off views: GDS, abstract, timing models and parasitics by corner, netlist, scan chains
 # and standalone constraints by mode. VIEWS_FROM names the folder of the routed database, so
 # that the views can also be made from a copy of it.
 VIEWS        ?= build/views
-VIEWS_FROM   ?= $(ECO_BUILD)
+VIEWS_FROM   ?= $(FINISH)
 VIEWS_WORK   ?= $(BUILD)/views_work
 VIEWS_FAULT  ?= $(VIEWS_WORK)/fault
 TYPICAL_LIBS := $(call corner_libs,TT)
@@ -254,6 +274,7 @@ port-table: $(VIEWS_WORK)/views.done
 
 # Engineering change on the routed database
 .PHONY: eco eco-gds check-spares check-spares-fault
+ifneq ($(ECO),)
 eco: $(ECO_BUILD)/final.odb
 eco-gds: $(ECO_BUILD)/final.gds
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb ;
@@ -270,13 +291,18 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py | $(KIT)/kit.done
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) flow/gds.py $(ECO_BUILD)/final.def $@ > $(ECO_BUILD)/gds.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
 	@grep "^gds: " $(ECO_BUILD)/gds.log
+else
+eco eco-gds:
+	@echo "make: name the change, as in make eco ECO=NAME (see eco/README.rst)"
+	@exit 1
+endif
 
 # Spare islands present, complete and unconnected, and the same with one island taken out
 # and one spare input moved onto a register's data net, which must fail
-check-spares: $(ECO_BUILD)/final.odb
-	CHECK_DATABASE=$< CHECK_REPORT=$(ECO_BUILD)/spares.txt $(PNR) -threads $(THREADS) scripts/check_spares.tcl
+check-spares: $(FINISH)/final.odb
+	CHECK_DATABASE=$< CHECK_REPORT=$(FINISH)/spares.txt $(PNR) -threads $(THREADS) scripts/check_spares.tcl
 
-check-spares-fault: $(ECO_BUILD)/final.odb
+check-spares-fault: $(FINISH)/final.odb
 	@mkdir -p $(CHECKS)
 	FAULT_KIND=spares FAULT_SOURCE=$< FAULT_DATABASE=$(CHECKS)/spares_fault.odb $(PNR) -threads $(THREADS) scripts/plant_fault.tcl
 	CHECK_DATABASE=$(CHECKS)/spares_fault.odb CHECK_REPORT=$(CHECKS)/spares.txt scripts/expect_failure.sh \
@@ -286,19 +312,19 @@ check-spares-fault: $(ECO_BUILD)/final.odb
 CHECKS := build/flow_checks
 .PHONY: rule-report rule-report-fault slvt-share slvt-share-fault clock-skew clock-skew-fault
 
-rule-report: $(ECO_BUILD)/final.odb
-	CHECK_DATABASE=$< CHECK_REPORT=$(ECO_BUILD)/rule_report.txt $(PNR) -threads $(THREADS) scripts/rule_report.tcl
+rule-report: $(FINISH)/final.odb
+	CHECK_DATABASE=$< CHECK_REPORT=$(FINISH)/rule_report.txt $(PNR) -threads $(THREADS) scripts/rule_report.tcl
 
-rule-report-fault: $(ECO_BUILD)/final.odb
+rule-report-fault: $(FINISH)/final.odb
 	@mkdir -p $(CHECKS)
 	FAULT_KIND=rules FAULT_SOURCE=$< FAULT_DATABASE=$(CHECKS)/rules_fault.odb $(PNR) -threads $(THREADS) scripts/plant_fault.tcl
 	CHECK_DATABASE=$(CHECKS)/rules_fault.odb CHECK_REPORT=$(CHECKS)/rule_report.txt scripts/expect_failure.sh \
 	  $(CHECKS)/rule_report.log $(CHECKS)/rules_fault.odb.expect -- $(PNR) -threads $(THREADS) scripts/rule_report.tcl
 
-slvt-share: $(ECO_BUILD)/final.odb
-	CHECK_DATABASE=$< CHECK_REPORT=$(ECO_BUILD)/slvt_share.txt $(PNR) -threads $(THREADS) scripts/slvt_share.tcl
+slvt-share: $(FINISH)/final.odb
+	CHECK_DATABASE=$< CHECK_REPORT=$(FINISH)/slvt_share.txt $(PNR) -threads $(THREADS) scripts/slvt_share.tcl
 
-slvt-share-fault: $(ECO_BUILD)/final.odb
+slvt-share-fault: $(FINISH)/final.odb
 	@mkdir -p $(CHECKS)
 	FAULT_KIND=slvt FAULT_SOURCE=$< FAULT_DATABASE=$(CHECKS)/slvt_fault.odb $(PNR) -threads $(THREADS) scripts/plant_fault.tcl
 	CHECK_DATABASE=$(CHECKS)/slvt_fault.odb CHECK_REPORT=$(CHECKS)/slvt_share.txt scripts/expect_failure.sh \

@@ -184,6 +184,25 @@ proc restore_base_sizes {} {
   puts "eco: $restored resized base cells given back their size"
 }
 
+# Put back every base cell that a repair shifted to make room for a new cell
+# The hold repair can push a neighbour a few sites aside as it places a buffer, even with cell
+# moves off. The new cells are then legalized around the base cells where they stood.
+proc restore_base_places {} {
+  global base_cells block
+  set restored 0
+  dict for {name record} $base_cells {
+    lassign $record master x y orient
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] now_x now_y
+    if {$now_x != $x || $now_y != $y || [$inst getOrient] != $orient} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr restored
+    }
+  }
+  puts "eco: $restored shifted base cells put back in their places"
+}
+
 # Nets whose pins changed since the base, and cells added, resized, moved or removed
 proc compare_with_base {} {
   global base_cells base_pins base_nets block
@@ -303,6 +322,7 @@ global_route -start_incremental
 set eco_round 1
 source $change
 restore_base_sizes
+restore_base_places
 if {$eco_kind == "physical"} {
   place_new_cells
 }
@@ -327,8 +347,10 @@ while {[info exists eco_hold_aim] && [worst_hold] < $eco_hold_aim && $rounds < 3
   incr rounds
   set eco_round $rounds
   global_route -start_incremental
-    eco_repair
-    if {$eco_kind == "physical"} {
+  eco_repair
+  restore_base_sizes
+  restore_base_places
+  if {$eco_kind == "physical"} {
     place_new_cells
   }
   lassign [compare_with_base] added resized moved removed touched

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/rules.tcl
 source $flow_dir/trunk.tcl
+source $flow_dir/spares.tcl
 
 load_design_corners cts
 set ::clock_tree_built 1
@@ -11,8 +12,10 @@ set_propagated_clock [all_clocks]
 source $flow_dir/timing.tcl
 apply_padding_rule
 
-# Route the trunk on its two layers and every other net on the signal layers
-# Only trunk nets carry the clock signal type, so the clock layer range applies to them alone.
+# Route the clock nets above the leaf buffers on the trunk layers and every other net on the
+# signal layers
+# Only those clock nets carry the clock signal type, so the clock layer range applies to them
+# alone.
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_iterations 30 -congestion_report_file $results/route_congestion.rpt
@@ -25,12 +28,19 @@ balance_taps 20.0 30.0 4 -global_routing 1.0
 foreach inst $delay_buffers {
   $inst setDoNotTouch 1
 }
+apply_trunk_rule [clock_rule_nets $clock_ports]
 
 # Repair setup in the functional mode and hold in both
+# The margin is kept small: a larger one pads the scan enable pins, whose functional-clock
+# setup then starts a setup repair of the shift paths against the core clock. The finishing
+# stage adds the rest of the hold margin on the extracted wires.
 estimate_parasitics -global_routing
 repair_timing -setup -max_utilization 85
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_utilization 85
+
+# Add the spare islands among the placed cells, where the registers now stand
+add_spare_islands
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/route_congestion_repair.rpt
 

@@ -10,13 +10,12 @@ routing_cores=4
 slack_cores=3
 
 steps=(unit-tests unit-faults function four-state four-state-fault synthesis placement floorplan-targets
-       early clock-tree routing eco routed spares spares-fault scan-shift scan-shift-fault equivalence)
+       early clock-tree routing finish routed spares spares-fault scan-shift scan-shift-fault equivalence)
 netlist=build/synth/ephraim_tld.v
 placed=build/flow/placed.odb
 
-# The release is the ECO on the routed database, with its own sign-off configuration
-config=signoff/ephraim_tld_spares_hold.toml
-release=build/eco/spares_hold
+config=signoff/ephraim_tld.toml
+release=build/flow/finish
 
 mkdir -p build/ci
 rm -f build/ci/*.result
@@ -99,7 +98,7 @@ fails() {
 # cores for slack take its six timing runs in two rounds, as five would. Slack starts only
 # when the early checks are done, to keep the two sets of timing runs apart in memory.
 routed_checks() {
-  step_log=build/ci/routed_routing.log verdict signoff run $config --only routing,frozen \
+  step_log=build/ci/routed_routing.log verdict signoff run $config --only routing \
     -j $routing_cores --out build/signoff/routed_routing > build/ci/routed_routing.log 2>&1 &
   local routing=$!
   wait "$early_checks"
@@ -158,26 +157,26 @@ lanes+=($!)
 
   step clock-tree placement -- make cts THREADS=$flow_threads
   step routing clock-tree -- make route THREADS=$flow_threads
-  step eco routing -- make eco THREADS=$flow_threads
+  step finish routing -- make finish THREADS=$flow_threads
 
   # spare islands, and the check on a copy with one island gone and one spare connected
   {
-    step spares eco -- make check-spares THREADS=$routing_cores
+    step spares finish -- make check-spares THREADS=$routing_cores
     step spares-fault spares -- make check-spares-fault THREADS=$routing_cores
   } &
 
-  # scan shift through every chain of the ECO's netlist, and a broken chain
+  # scan shift through every chain of the routed netlist, and a broken chain
   # The two share the scan build folder, so they run one after the other.
   {
-    step scan-shift eco -- make scan-shift
+    step scan-shift finish -- make scan-shift
     step scan-shift-fault scan-shift -- fails "SCAN FAIL: 1 of 16 chains" make scan-shift-fault
   } &
 
   # the last netlist against the RTL
-  step equivalence eco -- make equiv EQUIV_NETLIST=$release/final.v &
+  step equivalence finish -- make equiv EQUIV_NETLIST=$release/final.v &
 
-  # router violations, unrouted nets, the frozen base and slack on the ECO's design
-  step routed eco -- routed_checks
+  # router violations, unrouted nets and slack on the routed design
+  step routed finish -- routed_checks
   wait
 } &
 lanes+=($!)

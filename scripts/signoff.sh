@@ -22,10 +22,9 @@ step() {
   fi
 }
 
-# The release is the ECO's database on the base that make rebuilds
-config=signoff/ephraim_tld_spares_hold.toml
-release=build/eco/spares_hold
-parasitics=build/signoff/ephraim_tld-spares_hold/parasitics
+config=signoff/ephraim_tld.toml
+release=build/flow/finish
+parasitics=build/signoff/ephraim_tld/parasitics
 
 # pass only on SIGNOFF PASS, keep the verdict line, and record the figures in runs/signoff.csv
 command_verdict() {
@@ -39,8 +38,8 @@ command_verdict() {
 
 mkdir -p build/signoff
 
-# base layout, the ECO on it to GDS, and the hand-off views
-step layout make eco-gds
+# layout to GDS, and the hand-off views
+step layout make gds
 step views make views
 
 # the sign-off command

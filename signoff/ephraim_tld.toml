@@ -7,12 +7,12 @@ patience = 3
 
 [vars]
 netlist = "build/synth/ephraim_tld.v"
-layout = "build/flow/final.def"
+layout = "build/flow/finish/final.def"
 
 [files]
 synth = "$netlist"
 def = "$layout"
-gds = "build/flow/final.gds"
+gds = "build/flow/finish/final.gds"
 
 # Modes
 [[mode]]
