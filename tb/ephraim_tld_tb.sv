@@ -100,6 +100,11 @@ module ephraim_tld_tb;
   longint      ready_high_cycles;
   int          records_seen [2];
   bit          random_timing;
+  longint      eof_cycle [2];
+
+  // frame numbers of the record groups of each stream, with the cycle of each group's first record
+  int          group_frames [2][$];
+  longint      group_cycles [2][$];
 
   // stumps of the two test cascades
   bit [63:0]   cascade_a [$];
@@ -273,6 +278,7 @@ module ephraim_tld_tb;
         fail("bench sequence: a band commit came too close to a pix_sof");
       end
       model.pixel(cycle, pix_stream, pix_data, pix_sol, pix_eol, pix_sof, pix_eof);
+      if (pix_eof) eof_cycle[pix_stream] = cycle;
     end
   end
 
@@ -315,6 +321,10 @@ module ephraim_tld_tb;
         end
         if (lamp_valid === 1'b1 && lamp_ready) begin
           records_seen[lamp_data[127]]++;
+          if (group_frames[lamp_data[127]].size() == 0 || group_frames[lamp_data[127]][$] != lamp_data[120:105]) begin
+            group_frames[lamp_data[127]].push_back(lamp_data[120:105]);
+            group_cycles[lamp_data[127]].push_back(cycle);
+          end
           if (reset_grace == 0 && board != null) board.record(lamp_data, cycle, ready_high_cycles);
         end
         ready_high_cycles = lamp_ready ? ready_high_cycles + 1 : 0;
@@ -678,6 +688,26 @@ module ephraim_tld_tb;
     cycles = 2 * 64 * 200 + frame_ends * (64 + 10 * 64);
     $display("bench: waiting %0d cycles for the entries of %0d frame ends", cycles, frame_ends);
     repeat (cycles) @(posedge clk);
+  endtask
+
+  // read FRAME_DROPS once the frames that the bound left open are all driven, so that the model
+  // knows how many of them were refused
+  task automatic learn_frame_drops();
+    bit [31:0] drops;
+    if (model.streams[0].optional_open == 0 && model.streams[1].optional_open == 0) return;
+    reg_read(16'h0008, drops);
+    $display("bench: FRAME_DROPS reads %08h, with %0d (main) and %0d (tele) frames left open by the bound", drops,
+             model.streams[0].optional_open, model.streams[1].optional_open);
+    for (int s = 0; s < 2; s++) begin
+      int low;
+      int high;
+      int value;
+      value = s ? drops[31:16] : drops[15:0];
+      model.frame_drops_range(s, low, high);
+      if (!model.learn_frame_drops(s, value)) begin
+        fail($sformatf("FRAME_DROPS of stream %0d reads %0d, outside %0d to %0d", s, value, low, high));
+      end
+    end
   endtask
 
   task automatic show_counter(bit [15:0] address, string name);
@@ -1178,6 +1208,7 @@ module ephraim_tld_tb;
     ready_mode = ReadyHigh;
     model.stall_end[model.stall_end.size() - 1] = cycle + 2000;
     for (int f = 0; f < 9; f++) drive_frames(quiet_frame, quiet_frame);
+    learn_frame_drops();
     drain_backlog(2 * 19);
     begin
       bit [31:0] drops;
@@ -1189,6 +1220,185 @@ module ephraim_tld_tb;
     // records keep coming and match again
     drive_frames(main_frame, tele_frame);
     drain();
+  endtask
+
+  // a frame of two lines with a strong red run of four pixels on line 0
+  function automatic tld_frame run_frame(int x);
+    tld_frame frame;
+    frame = new(64, 2);
+    frame.add(ShapeRect, x, x + 3, 0, 0, ColourStrongRed);
+    return frame;
+  endfunction
+
+  // lines 0 and 1 of both streams, each stream in order, the streams merged at random
+  task automatic drive_pair_mixed(tld_frame main_frame, tld_frame tele_frame);
+    int next [2];
+    next[0] = 0;
+    next[1] = 0;
+    while (next[0] < 2 || next[1] < 2) begin
+      int s;
+      s = (next[0] == 2) ? 1 : (next[1] == 2) ? 0 : $urandom % 2;
+      drive_line(s[0], (s == 0) ? main_frame : tele_frame, next[s], next[s] == 0, next[s] == 1);
+      next[s]++;
+    end
+  endtask
+
+  // first record of each stream's newest frame, counted from its pix_eof
+  task automatic frame_latency(int frame, output int latency [2]);
+    for (int s = 0; s < 2; s++) begin
+      int waited;
+      waited = 0;
+      while ((group_frames[s].size() == 0 || group_frames[s][$] != frame) && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (group_frames[s].size() == 0 || group_frames[s][$] != frame) begin
+        fail($sformatf("no record of stream %0d frame %0d within 5000 cycles", s, frame));
+        latency[s] = -1;
+      end else begin
+        latency[s] = group_cycles[s][$] - eof_cycle[s];
+      end
+    end
+  endtask
+
+  // 120 frame ends behind a low lamp_ready, past the bound of 15 waiting frames per stream
+  // Every frame is taken while fewer than 15 wait, so held frames 1 to 15 of each stream are.
+  // The tracker can begin a few updates before the output stage is full of records, and the
+  // bench allows four over both streams. Which frames are refused then depends on timing, and
+  // the held verdicts leave the records loose, so the frame numbers, FRAME_DROPS and MARK_ERRORS
+  // are what is checked.
+  task automatic test_held_frames();
+    localparam int HeldPairs = 32;
+    localparam int HeldSingles = 28;
+    localparam int RunAhead = 4;
+    tld_frame block_frame;
+    int first_latency [2];
+    int last_latency [2];
+    int taken [2];
+    int held_frames;
+    bit mixed;
+    bit [31:0] drops;
+    mixed = $test$plusargs("mixed_lines");
+    held_frames = HeldPairs + HeldSingles;
+    for (int s = 0; s < 2; s++) begin
+      group_frames[s].delete();
+      group_cycles[s].delete();
+    end
+    if (mixed) $display("bench: held frames, lines of the frame pairs in random order");
+    else $display("bench: held frames");
+
+    // set the bands: chain 0 red, 1 green, 2 amber, 3 and above a wide red
+    for (int k = 0; k < chain_count; k++) begin
+      bit [31:0] strong_box;
+      bit [31:0] weak_box;
+      int floor;
+      case (k)
+        0: begin
+          strong_box = chroma_box(200, 255, 0, 40);
+          weak_box = chroma_box(130, 255, 0, 70);
+          floor = 40;
+        end
+        1: begin
+          strong_box = chroma_box(0, 30, 120, 160);
+          weak_box = chroma_box(0, 50, 100, 180);
+          floor = 30;
+        end
+        2: begin
+          strong_box = chroma_box(140, 175, 80, 110);
+          weak_box = chroma_box(125, 190, 70, 120);
+          floor = 30;
+        end
+        default: begin
+          strong_box = chroma_box(140, 255, 0, 100);
+          weak_box = chroma_box(110, 255, 0, 120);
+          floor = 20;
+        end
+      endcase
+      set_band(k, strong_box, weak_box, size_limits(1, 255, 1, 255), band_control(floor, 1, 0));
+    end
+    reg_write(16'h0010, 32'h0000_FA02);
+
+    // give each stream a lamp
+    ready_mode = ReadyHigh;
+    block_frame = new(64, 3);
+    block_frame.add(ShapeRect, 5, 8, 0, 1, ColourStrongRed);
+    drive_frames(block_frame, block_frame);
+    frame_latency(0, first_latency);
+    drive_idle(3000);
+    $display("bench: frame 0 records after %0d (main) and %0d (tele) cycles", first_latency[0], first_latency[1]);
+
+    // hold the tracker over frame pairs, then over main alone and tele alone
+    ready_mode = ReadyLow;
+    model.stall_begin.push_back(cycle);
+    model.stall_end.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+    for (int step = 1; step <= HeldPairs + 2 * HeldSingles; step++) begin
+      tld_frame main_frame;
+      tld_frame tele_frame;
+      int f;
+      f = (step <= held_frames) ? step : step - HeldSingles;
+      main_frame = (step <= held_frames) ? run_frame(5 + f % 20) : null;
+      tele_frame = (step <= HeldPairs || step > held_frames) ? run_frame(30 + f % 20) : null;
+      if (mixed && step <= HeldPairs) drive_pair_mixed(main_frame, tele_frame);
+      else drive_frames(main_frame, tele_frame);
+    end
+    $display("bench: %0d frames of each stream driven behind a low lamp_ready", held_frames);
+
+    // learn how many frames each stream refused, before any record of them leaves
+    learn_frame_drops();
+
+    // release the tracker and let it work off the held frames
+    ready_mode = ReadyHigh;
+    model.stall_end[model.stall_end.size() - 1] = cycle + 2000;
+    drive_idle(40000);
+    for (int s = 0; s < 2; s++) begin
+      taken[s] = (group_frames[s].size() != 0) ? group_frames[s][$] + 1 : 0;
+      $display("bench: stream %0d sent records of %0d frames, the last numbered %0d", s, group_frames[s].size(),
+               taken[s] - 1);
+    end
+
+    // one more frame of each stream, whose records must come at once
+    drive_frames(block_frame, block_frame);
+    frame_latency(taken[0], last_latency);
+    $display("bench: records of the frame after the hold after %0d (main) and %0d (tele) cycles",
+             last_latency[0], last_latency[1]);
+    drain();
+
+    // check the frame numbers, the refused frames and the latency
+    reg_read(16'h0008, drops);
+    $display("bench: FRAME_DROPS reads %08h", drops);
+    for (int s = 0; s < 2; s++) begin
+      int value;
+      int held_taken;
+      value = s ? drops[31:16] : drops[15:0];
+      for (int i = 0; i < group_frames[s].size(); i++) begin
+        if (group_frames[s][i] != i) begin
+          fail($sformatf("stream %0d: record group %0d is of frame %0d, expected frame %0d", s, i,
+                         group_frames[s][i], i));
+          break;
+        end
+      end
+      if (group_frames[s].size() != taken[s] + 1) begin
+        fail($sformatf("stream %0d: records of %0d frames, expected %0d", s, group_frames[s].size(), taken[s] + 1));
+      end
+      if (value + taken[s] + 1 != model.streams[s].offered) begin
+        fail($sformatf("stream %0d: %0d frames taken and %0d refused, but %0d sent", s, taken[s] + 1, value,
+                       model.streams[s].offered));
+      end
+      held_taken = taken[s] - 1;
+      $display("bench: stream %0d took %0d and refused %0d of its %0d held frames", s, held_taken,
+               held_frames - held_taken, held_frames);
+      if (held_taken < ModelWaitLimit) fail($sformatf("stream %0d took only %0d held frames", s, held_taken));
+      if (last_latency[s] < 0 || first_latency[s] < 0 || last_latency[s] > first_latency[s] + 100) begin
+        fail($sformatf("stream %0d: the frame after the hold took %0d cycles to its first record, against %0d before",
+                       s, last_latency[s], first_latency[s]));
+      end
+    end
+    if (taken[0] + taken[1] - 2 > 2 * ModelWaitLimit + RunAhead) begin
+      fail($sformatf("the streams took %0d held frames together, more than %0d", taken[0] + taken[1] - 2,
+                     2 * ModelWaitLimit + RunAhead));
+    end
+    reg_check(16'h0008, "FRAME_DROPS");
+    reg_check(16'h0003, "MARK_ERRORS");
   endtask
 
   // U, V and W shapes and a lamp cut by a visor
@@ -1669,6 +1879,7 @@ module ephraim_tld_tb;
       "overflow":   test_overflow();
       "resets":     test_resets();
       "ready":      test_ready();
+      "held_frames": ;
       "shapes":     test_shapes();
       "marks":      test_marks();
       "shortlines": test_shortlines();
@@ -1677,6 +1888,15 @@ module ephraim_tld_tb;
       "flash":      test_flash();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // The ready run goes on with frames held past the bound, after a core reset. The bench
+    // may hold no more than twelve runs, so this case has no run of its own.
+    if (test_name == "ready") begin
+      $display("bench: %0d records received and %0d matched before the held frames", board.received, board.matched);
+      $display("bench: core reset before the held frames");
+      core_reset_pulse(8);
+    end
+    if (test_name == "ready" || test_name == "held_frames") test_held_frames();
     board.finish();
     $display("bench: %0d records received, %0d matched, %0d predicted; %0d candidates, %0d verified, %0d rejected",
              board.received, board.matched, model.record_count, model.candidate_count,

@@ -9,6 +9,11 @@ package tld_model_pkg;
   localparam int ModelLabelPool = 64;
   localparam int ModelStumps = 512;
   localparam int ModelScoreNone = -32768;
+  localparam int ModelWaitLimit = 15;
+
+  // An update whose frame sends no record is taken as begun this many cycles after the frame
+  // ended, or after the last hold by lamp_ready or a cascade load that it met.
+  localparam longint ModelQuietLatency = 20000;
 
   typedef struct {
     int x_min;
@@ -74,6 +79,8 @@ package tld_model_pkg;
     bit            loose;
     bit            score_free;
     bit            frame_unknown;
+    int            index;
+    bit            optional;
     model_record_t records[$];
     int            freed_ids[$];
     int            extra_scores[$];
@@ -592,6 +599,17 @@ package tld_model_pkg;
       return text;
     endfunction
 
+    // lamps without their scores, for telling verdicts apart
+    function string verdict_signature();
+      string text;
+      text = $sformatf("next %0d drops %0d", next_id, track_drops);
+      for (int lamp = 0; lamp < ModelLamps; lamp++) begin
+        if (!live[lamp]) continue;
+        text = {text, $sformatf(" [%0d %s c%0h e%0d]", lamp, box_text(box[lamp]), chains[lamp], seen[lamp])};
+      end
+      return text;
+    endfunction
+
     function string sorted_signature();
       string items [$];
       string text;
@@ -632,6 +650,9 @@ package tld_model_pkg;
     int               first_row;
     int               complete_rows;
     int               sof_index;
+    int               index;
+    bit               optional;
+    bit               by_eof;
     int               strip_cache [int];
 
     // strip pixel of the frame
@@ -682,6 +703,18 @@ package tld_model_pkg;
     model_candidate_t candidates [$];
     tld_frame_record  pending [$];
     bit        unresolved;
+
+    // frames taken since reset, until the tracker begins the update of their ends
+    longint    taken_ends [$];
+    int        begun;
+    bit        frame_optional;
+    int        offered;
+    int        frame_drops;
+    int        optional_open;
+    bit        budget_known;
+    int        optional_budget;
+    int        refused_before;
+    bit        mark_errors_unknown;
   endclass
 
   // the whole block
@@ -808,6 +841,16 @@ package tld_model_pkg;
         streams[s].candidates.delete();
         streams[s].pending.delete();
         streams[s].unresolved = 0;
+        streams[s].taken_ends.delete();
+        streams[s].begun = 0;
+        streams[s].frame_optional = 0;
+        streams[s].offered = 0;
+        streams[s].frame_drops = 0;
+        streams[s].optional_open = 0;
+        streams[s].budget_known = 0;
+        streams[s].optional_budget = 0;
+        streams[s].refused_before = 0;
+        streams[s].mark_errors_unknown = 0;
         trackers[s].clear();
         trackers[s].track_drops = 0;
         groups[s].delete();
@@ -888,7 +931,12 @@ package tld_model_pkg;
         16'h0000: data = {24'h7E1D00, 8'(chains)};
         16'h0001: data = {31'b0, cascade_load};
         16'h0002: return 0;
-        16'h0003: data = {saturate16(mark_errors[1]), saturate16(mark_errors[0])};
+        16'h0003: begin
+          for (int s = 0; s < 2; s++) begin
+            if (streams[s].optional_open != 0 || streams[s].mark_errors_unknown) return 0;
+          end
+          data = {saturate16(mark_errors[1]), saturate16(mark_errors[0])};
+        end
         16'h0004: begin
           if (counters_unknown) return 0;
           data = 0;
@@ -906,6 +954,10 @@ package tld_model_pkg;
         16'h0007: begin
           if (counters_unknown) return 0;
           data = {16'b0, saturate16(trackers[0].track_drops + trackers[1].track_drops)};
+        end
+        16'h0008: begin
+          if (streams[0].optional_open != 0 || streams[1].optional_open != 0) return 0;
+          data = {saturate16(streams[1].frame_drops), saturate16(streams[0].frame_drops)};
         end
         16'h0010: data = track_config;
         16'h0011: data = track_thresh;
@@ -984,10 +1036,27 @@ package tld_model_pkg;
 
     function void start_frame(int s, longint cycle);
       tld_stream_model st;
+      bit optional;
       st = streams[s];
+
+      // A pix_sof that may find 15 frames waiting may also be refused. The model takes the frame
+      // either way and leaves its existence to the records that follow.
+      st.offered++;
+      optional = waiting_high(s, cycle) >= ModelWaitLimit;
+      if (optional) begin
+        st.optional_open++;
+        st.budget_known = 0;
+        if (verbose) begin
+          $display("model: stream %0d pix_sof at cycle %0d may be refused, %0d frames may wait", s,
+                   cycle, waiting_high(s, cycle));
+        end
+      end
+
       if (st.frame_open) begin
         abandon_frame(s);
       end
+      st.taken_ends.push_back(-1);
+      st.frame_optional = optional;
       for (int k = 0; k < chains; k++) begin
         if (commit_pending[k] && !commit_taken[k][s]) begin
           working[k][s] = decode_band(band_staged[k]);
@@ -1010,6 +1079,67 @@ package tld_model_pkg;
       st.sof_cycles.push_back(cycle);
       st.first_row = st.row_cycles.size();
       last_sof_cycle[s] = cycle;
+    endfunction
+
+    // frames of a stream that may still wait for the tracker at a cycle, the open one included
+    // An update has surely begun once a record of its frame or a later one of the stream has
+    // arrived, or some time after a frame that sends no record, if nothing held the block.
+    function int waiting_high(int s, longint cycle);
+      tld_stream_model st;
+      st = streams[s];
+      while (st.begun < st.taken_ends.size()) begin
+        longint free_from;
+        free_from = st.taken_ends[st.begun];
+        if (free_from < 0) break;
+        foreach (stall_begin[i]) begin
+          if (stall_begin[i] <= cycle && stall_end[i] >= free_from) free_from = stall_end[i];
+        end
+        foreach (load_begin[i]) begin
+          if (load_begin[i] <= cycle && load_end[i] >= free_from) free_from = load_end[i];
+        end
+        if (cycle - free_from < ModelQuietLatency) break;
+        st.begun++;
+      end
+      return st.taken_ends.size() - st.begun;
+    endfunction
+
+    // the records of a taken frame arrived, so its update and every earlier one began
+    function void note_begun(int s, int index);
+      if (index + 1 > streams[s].begun) streams[s].begun = index + 1;
+    endfunction
+
+    // settle frames that the bound left open, once the records or FRAME_DROPS tell
+    // A refused frame's pix_eof finds no open frame, which is a mark error.
+    function void resolve_optional(int s, int refused, int taken);
+      tld_stream_model st;
+      st = streams[s];
+      st.optional_open -= refused + taken;
+      if (st.budget_known) st.optional_budget -= taken;
+      st.frame_drops += refused;
+      mark_errors[s] += refused;
+      if (verbose || refused + taken > 1) begin
+        $display("model: stream %0d took %0d and refused %0d of the frames that the bound left open, %0d still open",
+                 s, taken, refused, st.optional_open);
+      end
+    endfunction
+
+    // FRAME_DROPS of a stream read once no frame of it can be refused any more, which tells how
+    // many of the open frames were taken; returns 0 if the value is outside the bounds
+    function bit learn_frame_drops(int s, int value);
+      tld_stream_model st;
+      int refused;
+      st = streams[s];
+      refused = value - st.frame_drops;
+      if (refused < 0 || refused > st.optional_open) return 0;
+      st.budget_known = 1;
+      st.optional_budget = st.optional_open - refused;
+      return 1;
+    endfunction
+
+    // bounds of FRAME_DROPS of a stream
+    function void frame_drops_range(int s, output int low, output int high);
+      low = streams[s].frame_drops;
+      high = low + streams[s].optional_open;
     endfunction
 
     // one pixel as the bench drives it
@@ -1328,6 +1458,11 @@ package tld_model_pkg;
       fr.first_row = st.first_row;
       fr.complete_rows = st.row_cycles.size() - st.first_row;
       fr.sof_index = st.sof_cycles.size() - 1;
+      fr.index = st.taken_ends.size() - 1;
+      fr.optional = st.frame_optional;
+      fr.by_eof = !st.frame_unknown;
+      if (fr.optional && !fr.by_eof) st.mark_errors_unknown = 1;
+      if (fr.index >= 0) st.taken_ends[fr.index] = now;
       for (int k = 0; k < chains; k++) begin
         if (labellers[k][s].uncertain) fr.loose = 1;
         labellers[k][s].settle();
@@ -1477,10 +1612,29 @@ package tld_model_pkg;
       st = streams[s];
       if (st.pending.size() == 0 || st.unresolved) return 0;
       fr = st.pending.pop_front();
+
+      // With FRAME_DROPS known, the frames that the bound left open are taken until the count of
+      // taken ones is used up, and refused after that. A refused frame sends nothing and moves
+      // the frame numbers of the later ones.
+      if (fr.optional && st.budget_known) begin
+        if (st.optional_budget == 0) begin
+          resolve_optional(s, 1, 0);
+          st.refused_before++;
+          if (verbose) $display("model: stream %0d frame %0d was refused", s, fr.frame);
+          return 1;
+        end
+        resolve_optional(s, 0, 1);
+        fr.optional = 0;
+      end
+      if (fr.optional) fr.loose = 1;
+      fr.frame = (fr.frame - st.refused_before) & 16'hFFFF;
+
       group = new();
       group.stream = s;
       group.frame = fr.frame;
       group.frame_unknown = fr.frame_unknown;
+      group.index = fr.index;
+      group.optional = fr.optional;
 
       // cascades that can have judged the frame's candidates, a reload of the same stumps once
       foreach (versions[v]) begin
@@ -1562,9 +1716,19 @@ package tld_model_pkg;
 
       // a stalled tracker can let candidates go unverified
       if (stalled) begin
+        tld_tracker_model passed;
         group.score_free = 1;
         counters_unknown = 1;
         if (any_rejected || forward.next_id != trackers[s].next_id) fr.loose = 1;
+        passed = new(s);
+        passed.copy_from(trackers[s]);
+        for (int i = 0; i < fr.candidates.size(); i++) begin
+          passed.candidate(fr.candidates[i].box, fr.candidates[i].chain, 0, 0);
+        end
+        if (passed.verdict_signature() != forward.verdict_signature()) begin
+          if (verbose) $display("model: stream %0d frame %0d depends on the verdicts of a held verifier", s, fr.frame);
+          fr.loose = 1;
+        end
       end
       trackers[s].copy_from(forward);
 
@@ -1574,7 +1738,7 @@ package tld_model_pkg;
         counters_unknown = 1;
       end
       if (fr.candidates.size() == 0) begin
-        st.quiet_frames++;
+        if (!fr.optional) st.quiet_frames++;
       end else begin
         st.quiet_frames = 0;
       end
@@ -1628,6 +1792,7 @@ package tld_model_pkg;
     bit              used [2][ModelLamps];
     int              offset [2];
     bit              offset_known [2];
+    int              slack [2];
     tld_record_group current;
     int              current_stream;
     int              last_lamp;
@@ -1655,6 +1820,7 @@ package tld_model_pkg;
       for (int s = 0; s < 2; s++) begin
         offset[s] = 0;
         offset_known[s] = 1;
+        slack[s] = 0;
         for (int n = 0; n < ModelLamps; n++) used[s][n] = 0;
       end
     endfunction
@@ -1677,6 +1843,7 @@ package tld_model_pkg;
         for (int n = 0; n < ModelLamps; n++) used[s][n] = 0;
         offset[s] = 0;
         offset_known[s] = 1;
+        slack[s] = 0;
       end
     endfunction
 
@@ -1811,6 +1978,9 @@ package tld_model_pkg;
 
     function void open_group(int s, int frame);
       tld_record_group group;
+      int ahead;
+      int refused;
+      refused = 0;
       forever begin
         forever begin
           skip_empty(s);
@@ -1835,10 +2005,45 @@ package tld_model_pkg;
           offset[s] = learned;
           offset_known[s] = 1;
         end
-        if (((group.frame + offset[s]) & 16'hFFFF) == frame) break;
-        if (((frame - group.frame - offset[s]) & 16'hFFFF) > 16'h8000) begin
+        ahead = (frame - group.frame - offset[s]) & 16'hFFFF;
+
+        // with FRAME_DROPS known, the frames that may have been refused are taken until the count
+        // of taken ones is used up, and refused after that
+        if (group.optional && model.streams[s].budget_known) begin
+          if (model.streams[s].optional_budget == 0) begin
+            void'(model.groups[s].pop_front());
+            offset[s]--;
+            model.resolve_optional(s, 1, 0);
+            continue;
+          end
+          if (ahead != 0 && ahead < 16'h8000) begin
+            void'(model.groups[s].pop_front());
+            model.resolve_optional(s, 0, 1);
+            map_lamp[s].delete();
+            for (int n = 0; n < ModelLamps; n++) used[s][n] = 0;
+            continue;
+          end
+        end
+        if (ahead == 0) break;
+
+        // a frame number below the model's is explained by frames that may have been refused
+        if (ahead > 16'h8000) begin
+          if (65536 - ahead <= slack[s]) begin
+            refused = 65536 - ahead;
+            offset[s] -= refused;
+            break;
+          end
           fail($sformatf("record of stream %0d frame %0d, whose records were already due", s, frame));
           return;
+        end
+
+        // a frame that may have been refused and sent no record
+        if (group.optional) begin
+          void'(model.groups[s].pop_front());
+          slack[s]++;
+          map_lamp[s].delete();
+          for (int n = 0; n < ModelLamps; n++) used[s][n] = 0;
+          continue;
         end
         if (group.loose) begin
           void'(model.groups[s].pop_front());
@@ -1859,6 +2064,11 @@ package tld_model_pkg;
         void'(model.groups[s].pop_front());
       end
       current = model.groups[s].pop_front();
+      if (slack[s] != 0 || current.optional) begin
+        model.resolve_optional(s, refused, slack[s] - refused + current.optional);
+        slack[s] = 0;
+      end
+      model.note_begun(s, current.index);
       held_records.delete();
       current_stream = s;
       last_lamp = -1;
@@ -2063,6 +2273,9 @@ package tld_model_pkg;
           skip_empty(s);
           if (model.groups[s].size() == 0) break;
           group = model.groups[s].pop_front();
+          if (group.optional && model.streams[s].budget_known && model.streams[s].optional_budget == 0) begin
+            model.resolve_optional(s, 1, 0);
+          end
           if (group.outcomes.size() != 0) begin
             if (take_empty_outcome(group)) continue;
             model.adopt_outcome(s, group.outcomes[0]);

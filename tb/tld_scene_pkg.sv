@@ -17,6 +17,7 @@ package tld_scene_pkg;
   localparam bit [29:0] ColourGreen      = {10'd60, 10'd900, 10'd700};
   localparam bit [29:0] ColourBlack      = {10'd0, 10'd0, 10'd0};
   localparam bit [29:0] ColourDeepRed    = {10'd900, 10'd150, 10'd40};
+  localparam bit [29:0] ColourStrongRed  = {10'd900, 10'd60, 10'd60};
 
   // Y8 is exactly 76 and chroma g exactly 30: the sum 77 R + 150 G + 29 B is a multiple of 256,
   // and the last quotient bits of 256 G / S depend on every remainder bit
