@@ -227,10 +227,11 @@ its frame end. A ``pix_sof`` that finds 15 frames of its stream waiting
 starts no frame and adds one to the stream's count in ``FRAME_DROPS``. It
 still ends the stream's open frame, as any ``pix_sof`` does, and the lines
 that follow it are dropped until the stream's next ``pix_sof`` that starts
-a frame. A refused frame sends no records and takes no frame number. The
-records of every frame that was taken therefore come once and in frame
-order, and the stream takes frames again as soon as the tracker begins the
-next update. A receiver that holds ``lamp_ready`` low for more than about
+a frame. The refused frame's ``pix_eof`` finds no open frame, so it also
+counts in ``MARK_ERRORS``. A refused frame sends no records and takes no
+frame number. The records of every frame that was taken therefore come
+once and in frame order, and the stream takes frames again as soon as the
+tracker begins the next update. A receiver that holds ``lamp_ready`` low for more than about
 15 frames of a stream sees ``FRAME_DROPS`` grow.
 
 While ``lamp_ready`` stays high, the records of one frame end leave at a

@@ -81,22 +81,26 @@ module ephraim_tld
   // input checks and normalizer
   raw_pixel_t raw_pixel;
   pixel_t     norm_pixel;
+  logic [1:0] update_begun;
   logic [1:0] mark_error;
+  logic [1:0] frame_drop;
   logic [1:0] frame_open;
 
   tld_pix_in u_pix_in (
-    .clk        (clk),
-    .rst_n      (pix_rst_n),
-    .pix_valid  (pix_valid),
-    .pix_data   (pix_data),
-    .pix_stream (pix_stream),
-    .pix_sol    (pix_sol),
-    .pix_eol    (pix_eol),
-    .pix_sof    (pix_sof),
-    .pix_eof    (pix_eof),
-    .pixel_out  (raw_pixel),
-    .mark_error (mark_error),
-    .frame_open (frame_open)
+    .clk          (clk),
+    .rst_n        (pix_rst_n),
+    .pix_valid    (pix_valid),
+    .pix_data     (pix_data),
+    .pix_stream   (pix_stream),
+    .pix_sol      (pix_sol),
+    .pix_eol      (pix_eol),
+    .pix_sof      (pix_sof),
+    .pix_eof      (pix_eof),
+    .update_begun (update_begun),
+    .pixel_out    (raw_pixel),
+    .mark_error   (mark_error),
+    .frame_drop   (frame_drop),
+    .frame_open   (frame_open)
   );
 
   tld_normalizer u_normalizer (
@@ -314,6 +318,27 @@ module ephraim_tld
     .track_drop    (track_drop)
   );
 
+  // Carry each frame end that the tracker takes back to the pixel input, one register at
+  // each end of the band, so that the input can bound the frames in flight
+  logic [1:0] update_taken;
+
+  always_ff @(posedge clk) begin
+    if (!tracker_rst_n) begin
+      update_taken <= '0;
+    end else begin
+      update_taken[0] <= verdict_valid && verdict_ready && verdict.frame_end && !verdict.stream;
+      update_taken[1] <= verdict_valid && verdict_ready && verdict.frame_end && verdict.stream;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pix_rst_n) begin
+      update_begun <= '0;
+    end else begin
+      update_begun <= update_taken;
+    end
+  end
+
   tld_lamp_out u_lamp_out (
     .clk          (clk),
     .rst_n        (tracker_rst_n),
@@ -346,6 +371,7 @@ module ephraim_tld
     .target_done      (chain_cfg_done_back | verifier_cfg_done | tracker_cfg_done),
     .target_rdata     (chain_cfg_rdata_back | verifier_cfg_rdata | tracker_cfg_rdata),
     .mark_error       (mark_error),
+    .frame_drop       (frame_drop),
     .frame_open       (frame_open),
     .cand_drop        (cand_drop),
     .run_drop         (chain_run_drop),

@@ -13,12 +13,16 @@ module tld_pix_in
   input  logic        pix_sof,
   input  logic        pix_eof,
 
+  input  logic [1:0]  update_begun,
+
   output raw_pixel_t  pixel_out,
   output logic [1:0]  mark_error,
+  output logic [1:0]  frame_drop,
   output logic [1:0]  frame_open
 );
 
   localparam int GapCycles = 16;
+  localparam logic [3:0] WaitMax = 4'd15;
 
   // pin registers
   logic        pin_valid;
@@ -75,6 +79,7 @@ module tld_pix_in
   logic [1:0]  column_short;
   logic [1:0]  row_full;
   logic [4:0]  gap_count;
+  logic [3:0]  waiting [2];
 
   // select the state of the pixel's stream
   logic        stream;
@@ -83,13 +88,15 @@ module tld_pix_in
   logic        other_line_open;
   logic [11:0] this_column;
   logic [11:0] this_row;
+  logic        this_waiting_full;
 
-  assign stream          = check_stream;
-  assign this_line_open  = line_open[stream];
-  assign this_frame_open = frame_open[stream];
-  assign other_line_open = line_open[~stream];
-  assign this_column     = column[stream];
-  assign this_row        = row[stream];
+  assign stream            = check_stream;
+  assign this_line_open    = line_open[stream];
+  assign this_frame_open   = frame_open[stream];
+  assign other_line_open   = line_open[~stream];
+  assign this_column       = column[stream];
+  assign this_row          = row[stream];
+  assign this_waiting_full = waiting[stream] == WaitMax;
 
   // classify the marks; sof implies sol and eof implies eol
   logic line_start;
@@ -120,17 +127,25 @@ module tld_pix_in
   assign error          = check_valid & (error_nested | error_long | error_short | error_gap | error_no_frame | error_tall);
 
   // decide what the pixel does
-  logic abort;
-  logic take_inside;
-  logic take_start;
-  logic take;
-  logic ends_line;
+  logic       abort;
+  logic       take_inside;
+  logic       start_valid;
+  logic       refuse;
+  logic       take_start;
+  logic       take;
+  logic       ends_line;
+  logic [1:0] frame_begun;
 
   assign abort       = error & this_frame_open;
   assign take_inside = check_valid & ~error & this_line_open;
-  assign take_start  = check_valid & ~error & ~this_line_open & start_taken;
+  assign start_valid = check_valid & ~error & ~this_line_open & start_taken;
+  assign refuse      = start_valid & frame_start & this_waiting_full;
+  assign take_start  = start_valid & ~refuse;
   assign take        = take_inside | take_start;
   assign ends_line   = take_inside & line_end;
+
+  assign frame_begun[0] = take_start & frame_start & ~stream;
+  assign frame_begun[1] = take_start & frame_start & stream;
 
   // update the stream state
   always_ff @(posedge clk) begin
@@ -147,6 +162,11 @@ module tld_pix_in
     end else begin
       if (abort) begin
         line_open[stream]  <= 1'b0;
+        frame_open[stream] <= 1'b0;
+      end
+
+      // end the open frame at a refused frame start
+      if (refuse) begin
         frame_open[stream] <= 1'b0;
       end
 
@@ -181,6 +201,19 @@ module tld_pix_in
     end
   end
 
+  // Count the frames of each stream from their pix_sof until the tracker takes their frame end.
+  // A count of 15 refuses the next frame, so that no two frames in flight share a 4-bit frame
+  // number. The count is registered and a frame end taken in the same cycle frees no place.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting[0] <= '0;
+      waiting[1] <= '0;
+    end else begin
+      waiting[0] <= waiting[0] + 4'(frame_begun[0]) - 4'(update_begun[0]);
+      waiting[1] <= waiting[1] + 4'(frame_begun[1]) - 4'(update_begun[1]);
+    end
+  end
+
   // count idle cycles since the last line end or abort
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -202,15 +235,18 @@ module tld_pix_in
       pixel_out.eof   <= 1'b0;
       pixel_out.abort <= 1'b0;
       mark_error      <= '0;
+      frame_drop      <= '0;
     end else begin
       pixel_out.valid <= take;
       pixel_out.sol   <= take_start;
       pixel_out.eol   <= ends_line | (abort & this_line_open);
       pixel_out.sof   <= take_start & frame_start;
       pixel_out.eof   <= ends_line & check_eof;
-      pixel_out.abort <= abort;
+      pixel_out.abort <= abort | (refuse & this_frame_open);
       mark_error[0]   <= error & ~stream;
       mark_error[1]   <= error & stream;
+      frame_drop[0]   <= refuse & ~stream;
+      frame_drop[1]   <= refuse & stream;
     end
   end
 
@@ -223,10 +259,16 @@ module tld_pix_in
     pixel_out.blue   <= check_data[9:0];
   end
 
-  // check that lines never interleave
+  // check that lines never interleave and that the wait counts stay in range
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(line_open[0] && line_open[1]));
+      for (int s = 0; s < 2; s++) begin
+        assert (!(frame_begun[s] && waiting[s] == WaitMax && !update_begun[s]))
+          else $error("pix_in: more than 15 frames wait for the tracker");
+        assert (!(update_begun[s] && waiting[s] == 4'd0))
+          else $error("pix_in: frame end taken with no frame waiting");
+      end
     end
   end
 

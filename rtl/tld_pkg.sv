@@ -120,6 +120,7 @@ package tld_pkg;
   localparam logic [15:0] AddrRunDrops      = 16'h0005;
   localparam logic [15:0] AddrUnverified    = 16'h0006;
   localparam logic [15:0] AddrTrackDrops    = 16'h0007;
+  localparam logic [15:0] AddrFrameDrops    = 16'h0008;
   localparam logic [15:0] AddrTrackConfig   = 16'h0010;
   localparam logic [15:0] AddrTrackThresh   = 16'h0011;
   localparam logic [15:0] AddrVerifyRect    = 16'h0012;

@@ -23,6 +23,7 @@ module tld_regif
   input  logic [31:0]       target_rdata,
 
   input  logic [1:0]        mark_error,
+  input  logic [1:0]        frame_drop,
   input  logic [1:0]        frame_open,
   input  logic [1:0]        cand_drop,
   input  logic [CHAINS-1:0] run_drop,
@@ -89,6 +90,7 @@ module tld_regif
     .local_addr  (local_addr),
     .local_rdata (local_rdata),
     .mark_error  (mark_error),
+    .frame_drop  (frame_drop),
     .frame_open  (frame_open),
     .cand_drop   (cand_drop),
     .run_drop    (run_drop),

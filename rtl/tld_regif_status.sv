@@ -11,6 +11,7 @@ module tld_regif_status
   output logic [31:0]       local_rdata,
 
   input  logic [1:0]        mark_error,
+  input  logic [1:0]        frame_drop,
   input  logic [1:0]        frame_open,
   input  logic [1:0]        cand_drop,
   input  logic [CHAINS-1:0] run_drop,
@@ -23,6 +24,7 @@ module tld_regif_status
 
   // register the event pulses
   logic [1:0]        mark_event;
+  logic [1:0]        drop_event;
   logic [1:0]        cand_event;
   logic [CHAINS-1:0] run_event;
   logic              unverified_event;
@@ -32,12 +34,14 @@ module tld_regif_status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mark_event       <= '0;
+      drop_event       <= '0;
       cand_event       <= '0;
       run_event        <= '0;
       unverified_event <= 1'b0;
       track_event      <= 1'b0;
     end else begin
       mark_event       <= mark_error;
+      drop_event       <= frame_drop;
       cand_event       <= cand_drop;
       run_event        <= run_drop;
       unverified_event <= unverified;
@@ -71,6 +75,7 @@ module tld_regif_status
   endfunction
 
   logic [15:0] mark_count [2];
+  logic [15:0] drop_count [2];
   logic [15:0] cand_count [2];
   logic [15:0] run_count;
   logic [15:0] unverified_count;
@@ -80,6 +85,8 @@ module tld_regif_status
     if (!rst_n) begin
       mark_count[0]    <= '0;
       mark_count[1]    <= '0;
+      drop_count[0]    <= '0;
+      drop_count[1]    <= '0;
       cand_count[0]    <= '0;
       cand_count[1]    <= '0;
       run_count        <= '0;
@@ -88,6 +95,8 @@ module tld_regif_status
     end else begin
       mark_count[0]    <= saturate(mark_count[0], {3'd0, mark_event[0]});
       mark_count[1]    <= saturate(mark_count[1], {3'd0, mark_event[1]});
+      drop_count[0]    <= saturate(drop_count[0], {3'd0, drop_event[0]});
+      drop_count[1]    <= saturate(drop_count[1], {3'd0, drop_event[1]});
       cand_count[0]    <= saturate(cand_count[0], {3'd0, cand_event[0]});
       cand_count[1]    <= saturate(cand_count[1], {3'd0, cand_event[1]});
       run_count        <= saturate(run_count, run_sum);
@@ -106,6 +115,7 @@ module tld_regif_status
       AddrRunDrops:   local_rdata <= {16'd0, run_count};
       AddrUnverified: local_rdata <= {16'd0, unverified_count};
       AddrTrackDrops: local_rdata <= {16'd0, track_count};
+      AddrFrameDrops: local_rdata <= {drop_count[1], drop_count[0]};
       default:        local_rdata <= '0;
     endcase
   end

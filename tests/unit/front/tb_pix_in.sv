@@ -11,23 +11,27 @@ module tb_pix_in;
   logic        pix_eol;
   logic        pix_sof;
   logic        pix_eof;
+  logic [1:0]  update_begun;
   raw_pixel_t  pixel_out;
   logic [1:0]  mark_error;
+  logic [1:0]  frame_drop;
   logic [1:0]  frame_open;
 
   tld_pix_in dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .pix_valid  (pix_valid),
-    .pix_data   (pix_data),
-    .pix_stream (pix_stream),
-    .pix_sol    (pix_sol),
-    .pix_eol    (pix_eol),
-    .pix_sof    (pix_sof),
-    .pix_eof    (pix_eof),
-    .pixel_out  (pixel_out),
-    .mark_error (mark_error),
-    .frame_open (frame_open)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pix_valid    (pix_valid),
+    .pix_data     (pix_data),
+    .pix_stream   (pix_stream),
+    .pix_sol      (pix_sol),
+    .pix_eol      (pix_eol),
+    .pix_sof      (pix_sof),
+    .pix_eof      (pix_eof),
+    .update_begun (update_begun),
+    .pixel_out    (pixel_out),
+    .mark_error   (mark_error),
+    .frame_drop   (frame_drop),
+    .frame_open   (frame_open)
   );
 
   initial clk = 1'b0;
@@ -37,6 +41,7 @@ module tb_pix_in;
   typedef struct {
     raw_pixel_t pixel;
     logic [1:0] error;
+    logic [1:0] drop;
     logic [1:0] open;
   } expect_t;
 
@@ -46,6 +51,7 @@ module tb_pix_in;
   bit   model_frame [2];
   int   model_last_end;
   int   model_cycle;
+  int   model_waiting [2];
 
   expect_t expected [$];
 
@@ -55,6 +61,7 @@ module tb_pix_in;
       model_y[s]     = 0;
       model_line[s]  = 0;
       model_frame[s] = 0;
+      model_waiting[s] = 0;
     end
     model_last_end = -100;
     expected.delete();
@@ -72,6 +79,7 @@ module tb_pix_in;
     finish  = eol || eof;
     result.pixel = '0;
     result.error = '0;
+    result.drop  = '0;
     if (valid) begin
       taken_start = start && (sof || model_frame[s]);
       error = 0;
@@ -93,12 +101,23 @@ module tb_pix_in;
         end
         model_line[s]  = 0;
         model_frame[s] = 0;
+      end else if (taken_start && sof && !model_line[s] && model_waiting[s] == 15) begin
+        // a refused frame start ends the open frame and starts nothing
+        result.drop[s] = 1'b1;
+        if (model_frame[s]) begin
+          result.pixel.abort  = 1'b1;
+          result.pixel.stream = stream;
+        end
+        model_frame[s] = 0;
       end else if (model_line[s] || taken_start) begin
         if (taken_start) begin
           model_x[s]     = 0;
           model_line[s]  = 1;
           model_frame[s] = 1;
-          if (sof) model_y[s] = 0;
+          if (sof) begin
+            model_y[s] = 0;
+            model_waiting[s] = model_waiting[s] + 1;
+          end
         end
         result.pixel.valid  = 1'b1;
         result.pixel.stream = stream;
@@ -124,16 +143,51 @@ module tb_pix_in;
     return result;
   endfunction
 
+  // Frame ends taken by the tracker. The model counts one out before the pixel of the same
+  // cycle, and the unit sees it two cycles later at update_begun, which its pixel checks
+  // reach two cycles after the pins.
+  bit       auto_release;
+  int       release_rate;
+  bit [1:0] release_next;
+  bit [1:0] release_delay [2];
+  int       release_count;
+
+  task automatic release_frame(bit stream);
+    release_next[stream] = 1'b1;
+  endtask
+
+  function automatic bit [1:0] model_release();
+    bit [1:0] taken;
+    for (int s = 0; s < 2; s++) begin
+      taken[s] = release_next[s];
+      if (auto_release && model_waiting[s] > int'(model_frame[s])) taken[s] = 1'b1;
+      if (release_rate > 0 && $urandom_range(1, release_rate) == 1) taken[s] = 1'b1;
+      if (model_waiting[s] == 0) taken[s] = 1'b0;
+      if (taken[s]) begin
+        model_waiting[s] = model_waiting[s] - 1;
+        release_count = release_count + 1;
+      end
+    end
+    release_next = '0;
+    return taken;
+  endfunction
+
   // drive one cycle and run the model on it
   int errors;
   int error_count [2];
   int abort_count;
   int pixel_count;
+  int drop_count [2];
 
   task automatic cycle(bit valid, bit stream = 0, bit sol = 0, bit eol = 0, bit sof = 0, bit eof = 0);
     logic [29:0] data;
+    bit   [1:0]  taken;
     data = 30'($urandom);
     @(negedge clk);
+    taken            = model_release();
+    update_begun     = release_delay[1];
+    release_delay[1] = release_delay[0];
+    release_delay[0] = taken;
     rst_n      = 1'b1;
     pix_valid  = valid;
     pix_stream = valid ? stream : 1'($urandom);
@@ -178,13 +232,16 @@ module tb_pix_in;
       if (pixel_out.valid !== want.pixel.valid || pixel_out.abort !== want.pixel.abort) bad = 1;
       if (want.pixel.valid && pixel_out !== want.pixel) bad = 1;
       if (want.pixel.abort && (pixel_out.eol !== want.pixel.eol || pixel_out.stream !== want.pixel.stream)) bad = 1;
-      if (mark_error !== want.error || frame_open !== want.open) bad = 1;
+      if (mark_error !== want.error || frame_open !== want.open || frame_drop !== want.drop) bad = 1;
       if (bad) begin
         errors = errors + 1;
         if (errors < 10) begin
-          $display("FAIL pix_in at %0t: got %h err %b open %b, want %h err %b open %b", $time, pixel_out, mark_error, frame_open, want.pixel, want.error, want.open);
+          $display("FAIL pix_in at %0t: got %h err %b drop %b open %b, want %h err %b drop %b open %b", $time,
+                   pixel_out, mark_error, frame_drop, frame_open, want.pixel, want.error, want.drop, want.open);
         end
       end
+      if (frame_drop[0]) drop_count[0] = drop_count[0] + 1;
+      if (frame_drop[1]) drop_count[1] = drop_count[1] + 1;
       if (mark_error[0]) error_count[0] = error_count[0] + 1;
       if (mark_error[1]) error_count[1] = error_count[1] + 1;
       if (pixel_out.abort) abort_count = abort_count + 1;
@@ -193,11 +250,15 @@ module tb_pix_in;
   end
 
   // check the counts of one directed case
-  task automatic expect_counts(string name, int main_errors, int tele_errors, int aborts, int pixels);
+  task automatic expect_counts(string name, int main_errors, int tele_errors, int aborts, int pixels,
+                               int main_drops = 0, int tele_drops = 0);
     idle(6);
-    if (error_count[0] != main_errors || error_count[1] != tele_errors || abort_count != aborts || pixel_count != pixels) begin
+    if (error_count[0] != main_errors || error_count[1] != tele_errors || abort_count != aborts || pixel_count != pixels
+        || drop_count[0] != main_drops || drop_count[1] != tele_drops) begin
       errors = errors + 1;
-      $display("FAIL %s: errors %0d/%0d aborts %0d pixels %0d, want %0d/%0d %0d %0d", name, error_count[0], error_count[1], abort_count, pixel_count, main_errors, tele_errors, aborts, pixels);
+      $display("FAIL %s: errors %0d/%0d aborts %0d pixels %0d drops %0d/%0d, want %0d/%0d %0d %0d %0d/%0d", name,
+               error_count[0], error_count[1], abort_count, pixel_count, drop_count[0], drop_count[1],
+               main_errors, tele_errors, aborts, pixels, main_drops, tele_drops);
     end else begin
       $display("pix_in: %s ok", name);
     end
@@ -205,15 +266,29 @@ module tb_pix_in;
     error_count[1] = 0;
     abort_count    = 0;
     pixel_count    = 0;
+    drop_count[0]  = 0;
+    drop_count[1]  = 0;
+  endtask
+
+  // fill a stream's wait count with frames of one line
+  task automatic fill_waiting(bit stream, int frames);
+    for (int index = 0; index < frames; index++) begin
+      line(stream, 64, 1, 1);
+      idle(16);
+    end
   endtask
 
   // release the reset one cycle before the next driven cycle, or with it
   task automatic apply_reset(bit with_pixel = 0);
     @(negedge clk);
-    rst_n     = 1'b0;
-    pix_valid = 1'b0;
+    rst_n        = 1'b0;
+    pix_valid    = 1'b0;
+    update_begun = '0;
     repeat (3) @(negedge clk);
     model_reset();
+    release_next     = '0;
+    release_delay[0] = '0;
+    release_delay[1] = '0;
     model_cycle = 0;
     if (!with_pixel) begin
       @(negedge clk);
@@ -279,6 +354,12 @@ module tb_pix_in;
     pix_sof        = 1'b0;
     pix_eof        = 1'b0;
     pix_data       = '0;
+    update_begun   = '0;
+    drop_count[0]  = 0;
+    drop_count[1]  = 0;
+    release_count  = 0;
+    release_rate   = 0;
+    auto_release   = 1'b1;
     model_cycle    = 0;
     apply_reset();
 
@@ -414,14 +495,74 @@ module tb_pix_in;
     idle(16);
     expect_counts("sof in the first cycle after reset", 0, 0, 0, 128);
 
-    // random traffic against the model
+    // frames refused while 15 wait for the tracker
+    auto_release = 1'b0;
+    apply_reset();
+    fill_waiting(0, 15);
+    line(0, 64, 1, 1);
+    idle(16);
+    expect_counts("sixteenth waiting frame refused, its eof without frame", 1, 0, 0, 15 * 64, 1, 0);
+
+    fill_waiting(1, 15);
+    line(1, 64, 1);
+    idle(16);
+    line(1, 64, 0, 1);
+    idle(16);
+    release_frame(0);
+    idle(4);
+    line(0, 64, 1, 1);
+    idle(16);
+    expect_counts("tele refused while main takes a frame", 0, 1, 0, 15 * 64 + 64, 0, 1);
+
+    // a refused sof ends the open frame
+    release_frame(1);
+    idle(4);
+    line(1, 64, 1);
+    idle(16);
+    line(1, 64, 1);
+    idle(16);
+    line(1, 64);
+    idle(16);
+    line(1, 64, 0, 1);
+    idle(16);
+    expect_counts("refused sof ends the open frame", 0, 1, 1, 64, 0, 1);
+
+    // the count is read two cycles after the pins, without a bypass
+    release_frame(1);
+    line(1, 64, 1, 1);
+    idle(16);
+    expect_counts("frame end taken with the sof frees its place", 0, 0, 0, 64, 0, 0);
+    cycle(1, 1, 1, 0, 1, 0);
+    release_frame(1);
+    line(1, 63, 0, 1);
+    idle(16);
+    expect_counts("frame end taken a cycle after the sof frees none", 0, 1, 0, 0, 0, 1);
+    line(1, 64, 1, 1);
+    idle(16);
+    expect_counts("then the next frame is taken", 0, 0, 0, 64, 0, 0);
+
+    apply_reset();
+    line(0, 64, 1, 1);
+    idle(16);
+    line(1, 64, 1, 1);
+    idle(16);
+    expect_counts("reset clears the wait counts", 0, 0, 0, 128, 0, 0);
+
+    // random traffic against the model, with frame ends taken at random
     $display("pix_in: random traffic");
+    release_rate  = 5000;
+    release_count = 0;
     random_traffic(3000);
     idle(20);
-    $display("pix_in: random traffic gave %0d/%0d errors, %0d aborts, %0d pixels", error_count[0], error_count[1], abort_count, pixel_count);
+    $display("pix_in: random traffic gave %0d/%0d errors, %0d aborts, %0d pixels, %0d/%0d refused, %0d taken",
+             error_count[0], error_count[1], abort_count, pixel_count, drop_count[0], drop_count[1], release_count);
     if (error_count[0] + error_count[1] < 100 || abort_count < 50) begin
       errors = errors + 1;
       $display("FAIL random traffic hit too few faults");
+    end
+    if (drop_count[0] < 5 || drop_count[1] < 5) begin
+      errors = errors + 1;
+      $display("FAIL random traffic refused too few frames");
     end
 
     if (errors == 0) begin

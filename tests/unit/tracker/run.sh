@@ -126,6 +126,8 @@ if [ "${1:-}" = "--mutants" ]; then
     's/if (abandoned || !request_sync) begin/if (1'"'"'b0) begin/' "${regif_files[@]}"
   mutant answers_all tb_regif tld_regif_core.sv \
     's/local_owned <= !target_owned;/local_owned <= 1'"'"'b1;/' "${regif_files[@]}"
+  mutant no_frame_drops tb_regif tld_regif_status.sv \
+    's/drop_event       <= frame_drop;/drop_event       <= '"'"'0;/' "${regif_files[@]}"
 fi
 
 echo "$passed passed, $failed failed"

@@ -55,6 +55,7 @@ module tb_regif
   logic              target_done;
   logic [31:0]       target_rdata;
   logic [1:0]        mark_error = '0;
+  logic [1:0]        frame_drop = '0;
   logic [1:0]        frame_open = '0;
   logic [1:0]        cand_drop = '0;
   logic [CHAINS-1:0] run_drop = '0;
@@ -82,6 +83,7 @@ module tb_regif
     .target_done  (target_done),
     .target_rdata (target_rdata),
     .mark_error   (mark_error),
+    .frame_drop   (frame_drop),
     .frame_open   (frame_open),
     .cand_drop    (cand_drop),
     .run_drop     (run_drop),
@@ -180,6 +182,7 @@ module tb_regif
 
   // counter model
   int mark_count [2];
+  int drop_count [2];
   int cand_count [2];
   int run_count;
   int unverified_count;
@@ -193,6 +196,8 @@ module tb_regif
     if (!unit_rst_n) begin
       mark_count[0]    = 0;
       mark_count[1]    = 0;
+      drop_count[0]    = 0;
+      drop_count[1]    = 0;
       cand_count[0]    = 0;
       cand_count[1]    = 0;
       run_count        = 0;
@@ -201,6 +206,8 @@ module tb_regif
     end else begin
       mark_count[0]    = add_saturated(mark_count[0], int'(mark_error[0]));
       mark_count[1]    = add_saturated(mark_count[1], int'(mark_error[1]));
+      drop_count[0]    = add_saturated(drop_count[0], int'(frame_drop[0]));
+      drop_count[1]    = add_saturated(drop_count[1], int'(frame_drop[1]));
       cand_count[0]    = add_saturated(cand_count[0], int'(cand_drop[0]));
       cand_count[1]    = add_saturated(cand_count[1], int'(cand_drop[1]));
       run_count        = add_saturated(run_count, $countones(run_drop));
@@ -218,6 +225,7 @@ module tb_regif
       AddrRunDrops:   return {16'd0, 16'(run_count)};
       AddrUnverified: return {16'd0, 16'(unverified_count)};
       AddrTrackDrops: return {16'd0, 16'(track_count)};
+      AddrFrameDrops: return {16'(drop_count[1]), 16'(drop_count[0])};
       default:        return target_owned(address) ? value_of(address) : 32'd0;
     endcase
   endfunction
@@ -343,7 +351,7 @@ module tb_regif
     read_check(AddrStatus);
     for (int i = 0; i < 9; i++) begin
       logic [15:0] address;
-      address = (i == 0) ? 16'h0008 : (i == 1) ? 16'h000f : (i == 2) ? 16'h0014 : (i == 3) ? 16'h0104
+      address = (i == 0) ? 16'h0009 : (i == 1) ? 16'h000f : (i == 2) ? 16'h0014 : (i == 3) ? 16'h0104
               : (i == 4) ? 16'h0180 : (i == 5) ? 16'h01f0 : (i == 6) ? 16'h00ff : (i == 7) ? 16'h1400 : 16'hffff;
       write_check(address, 32'hdead_beef);
       read_check(address);
@@ -367,6 +375,7 @@ module tb_regif
     for (int i = 0; i < 40; i++) begin
       @(negedge clk);
       mark_error = 2'($urandom_range(0, 3));
+      frame_drop = 2'($urandom_range(0, 3));
       cand_drop  = 2'($urandom_range(0, 3));
       run_drop   = CHAINS'($urandom);
       unverified = 1'($urandom_range(0, 1));
@@ -374,12 +383,13 @@ module tb_regif
     end
     @(negedge clk);
     mark_error = '0;
+    frame_drop = '0;
     cand_drop  = '0;
     run_drop   = '0;
     unverified = 1'b0;
     track_drop = 1'b0;
     repeat (4) @(posedge clk);
-    for (int address = 3; address <= 7; address++) begin
+    for (int address = 3; address <= 8; address++) begin
       read_check(16'(address));
     end
     @(negedge clk);
@@ -406,6 +416,11 @@ module tb_regif
     end
     slow_delay = 3;
     read_check(AddrControl);
+    if (drop_count[0] != 0 || drop_count[1] != 0) begin
+      $display("FAIL: frame drop model not cleared by the core reset");
+      errors++;
+    end
+    read_check(AddrFrameDrops);
 
     $display("regif: core reset around the done of an access");
     for (int offset = 0; offset < 48; offset += 3) begin
