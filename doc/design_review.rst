@@ -410,6 +410,39 @@ runs are named by their ``+test`` argument.
        acknowledgement, since the core clears the bit somewhere before it.
      - every bench run; ``make sim-compare`` (36 of 36 runs equal) and its
        planted fault
+   * - v
+     - With ``lamp_ready`` low, every frame end of either stream waited in a
+       64-entry order queue in each chain, which took a push whatever its
+       fill. At 61 frames of each stream the 65th overwrote the oldest
+       entry: the tele stream sent records for a frame 61 that never came,
+       and main frames 58 to 60 were never reported.
+     - serious
+     - A stream holds at most 15 frames that wait for the tracker. A
+       ``pix_sof`` beyond that starts no frame and is counted in
+       ``FRAME_DROPS``, so the order queue holds at most 30 entries and
+       no two frames of a stream in flight share a 4-bit frame number.
+     - bench run ``held_frames``, which failed before the change
+   * - w
+     - Insertion was measured from a clock pin 40.7 um from the southwest
+       corner where the chip's spine delivers the root, so the wire from
+       the corner to the pin was outside the block's 380 ps.
+     - serious
+     - ``clk`` is on the south edge at the corner, and its net runs on M6
+       and M7 to the first trunk buffer, so insertion counts from the
+       root. The root's repeaters stand 150 um apart, the measured optimum,
+       to win back the delay.
+     - ``make clock-skew`` with the sign-off parasitics; the floorplan
+       check holds the pin within 2 um of the corner
+   * - x
+     - The trunk layer rule stopped at the tap buffers. The padding below
+       a tap, the tap and branch nets and the clock gates' nets were routed
+       on M2 to M7, and the rule report did not count them.
+     - serious
+     - Every clock net that drives a buffer, an inverter or a clock gate,
+       from the clock pins down to the inputs of the leaf buffers, carries
+       the clock type and the trunk rule, and the rule report finds the
+       same nets from the clock pins.
+     - ``make rule-report`` and its planted fault
 
 Status at release 1.1
 ---------------------
