@@ -27,13 +27,21 @@ the make rule that applies one is not written yet.
 Running a change
 ----------------
 
-``make eco`` builds the base if needed and then the change named by
-``ECO`` (``spares_hold`` by default) into ``build/eco/ECO/``. ``make
-eco-gds`` adds its GDS. The hand-off views, the picture and the layout
-checks (``make views``, ``picture``, ``rule-report``, ``slvt-share``,
-``check-spares``, ``scan-shift``) read that database. A change whose base
-is another change's result needs that result built first, with its own
-``make eco ECO=...``.
+``make eco ECO=NAME`` builds the base if needed and then the change into
+``build/eco/NAME/``, and ``make eco-gds ECO=NAME`` adds its GDS. A change
+whose base is another change's result needs that result built first, with
+its own ``make eco``. The release is built by the flow alone, so no change
+is part of ``make signoff`` or CI.
+
+The same script serves as the flow's last stage (``make finish``), which
+repairs the last hold misses on the routed database with
+``flow/finish.tcl`` as its change.
+
+``spares_hold`` is the change of release 1.2 on the routed database of
+release 1.1. The flow of release 1.3 places spare islands and reaches the
+same hold margin itself, so the change no longer applies to the base that
+``make`` builds. It runs at commit 67ee50b, with its configuration
+``signoff/ephraim_tld_spares_hold.toml``.
 
 The script reads the base with the slow, typical and fast corners and
 extracts its wires with the cut resistances that sign-off uses. It then
@@ -69,5 +77,5 @@ keeps ``base_layers`` in place of the logic.
 
 The trial of a metal-only change in ``tests/cases/eco_metal_trial`` moves
 two pins of spare island 0 onto a new net, which leaves the function as it
-is. Run it on the routed change with ``make eco ECO=metal_trial
+is. Run it on the finished database with ``make eco ECO=metal_trial
 ECO_DIR=tests/cases/eco_metal_trial``.

@@ -16,7 +16,7 @@ proc fail {message} {
   puts "spares: FAIL: $message"
 }
 
-# Derive the islands from the registers, as the ECO placed them
+# Derive the islands from the registers, as the route stage placed them
 lassign [spare_island_sites] pitch sites
 
 # Check that every island holds its cells near its site

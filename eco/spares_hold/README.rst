@@ -3,7 +3,8 @@ Spares and hold margin
 
 The first change on release 1.1 adds spare cells and raises hold at the
 fast corner. It changes no function, so it has no RTL patch. It starts
-from the routed database of the flow (``build/flow``).
+from the routed database of the flow (``build/flow``) as commit 67ee50b
+builds it, and runs at that commit.
 
 Spare islands
 -------------

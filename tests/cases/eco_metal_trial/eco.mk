@@ -1,3 +1,3 @@
 # Trial of a metal-only change on the spare islands
 ECO_KIND := metal
-ECO_BASE := build/eco/spares_hold
+ECO_BASE := build/flow/finish
