@@ -116,16 +116,31 @@ other eleven runs print the same lines as before the model change.
 Open points
 -----------
 
-The bound now shortens the ``ready`` run. Behind its held tracker the block
-refuses 3 of the 9 empty frames per stream that were meant to free the busy
-lamps, so the last frame pair of that run stays loose and 42 records are
-matched before the reset, against 48 before. Three more empty frames after
-the backlog would restore the check.
+The bound made the ``ready`` run weaker at first. Behind its held tracker
+the block refuses 3 of the 9 empty frames per stream that were meant to
+free the busy lamps, so the last frame pair of that run stayed loose and 42
+records were matched before the reset, against 48 before the bound.
 
 The record contents during and after the hold are not checked, and the
 case shows only how many frames were refused, not which. The allowance of
 four tracker updates while ``lamp_ready`` is low is the bench's own. The
 interface says only that ``FRAME_DROPS`` grows after about 15 frames. The
-mark error at the ``pix_eof`` of a refused frame follows from the mark
-rules, since the new paragraph of the interface does not mention it. The
-``+mixed_lines`` variant has no entry in ``design.json``.
+mark error at the ``pix_eof`` of a refused frame is stated in the interface
+(Lamp records). The ``+mixed_lines`` variant has no entry in ``design.json``.
+
+After the backlog has drained, the ``ready`` run now drives one quiet frame
+pair more than the unseen limit (9 pairs with ``TRACK_CONFIG`` 0x00000842),
+so every busy lamp is freed however many of the earlier quiet frames were
+refused. The run fails if the model still has a loose stream after these
+frames, or if the last frame pair does not match exactly its 6 records.
+48 records are matched before the reset again, against 42 without the extra
+frames. With the extra frames left out, the run failed as it should::
+
+   ERROR: [60721226 ns, cycle 88129] stream 0 is still loose after the quiet frames
+   ERROR: [60721226 ns, cycle 88129] stream 1 is still loose after the quiet frames
+   bench: the last frame pair matched 0 of 6 predicted records
+   ERROR: [62375515 ns, cycle 90530] the last frame pair did not match its 6 records
+
+With them, the sign-off bench check passed 16 of 16 twice, with 33.6 s and
+24.1 s of simulation for the twelve runs. The four-state simulator was not
+run on this change.

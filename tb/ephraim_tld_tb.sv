@@ -1217,9 +1217,29 @@ module ephraim_tld_tb;
       if (drops[15:0] == 0 || drops[31:16] == 0) fail("a full candidate queue dropped nothing");
     end
 
-    // records keep coming and match again
-    drive_frames(main_frame, tele_frame);
+    // free the busy lamps
+    // Drive one quiet frame more than the unseen limit after the backlog, because the bound may
+    // have refused any of the quiet frames above and the model stays loose until every lamp is freed.
+    for (int f = 0; f <= model.track_config[15:8]; f++) drive_frames(quiet_frame, quiet_frame);
     drain();
+    for (int s = 0; s < 2; s++) begin
+      if (model.streams[s].stream_loose) fail($sformatf("stream %0d is still loose after the quiet frames", s));
+    end
+
+    // records keep coming and match again
+    begin
+      int matched_before;
+      int predicted_before;
+      matched_before = board.matched;
+      predicted_before = model.record_count;
+      drive_frames(main_frame, tele_frame);
+      drain();
+      $display("bench: the last frame pair matched %0d of %0d predicted records", board.matched - matched_before,
+               model.record_count - predicted_before);
+      if (model.record_count - predicted_before != 6 || board.matched - matched_before != 6) begin
+        fail("the last frame pair did not match its 6 records");
+      end
+    end
   endtask
 
   // a frame of two lines with a strong red run of four pixels on line 0
