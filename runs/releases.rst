@@ -5,7 +5,7 @@ A release is named by its commit. A tag made in a checkout does not travel
 with the repository, so no record rests on one. Each release is judged by
 ``make signoff`` from a clean checkout of its commit and by the sign-off
 command's release run (``signoff run CONFIG --release``, with the
-configuration of the release's ECO from 1.2 on) on a clean checkout of the
+configuration of the release's ECO for 1.2) on a clean checkout of the
 same commit.
 
 .. list-table::
@@ -42,3 +42,13 @@ same commit.
      - first ECO on release 1.1: 174 spare islands and hold buffers, hold at
        FF +12.1 ps, setup at SS +20.0 ps, no placed cell moved; bench host
        raising requests in the first allowed cycle
+   * - 1.3
+     - 06a016d
+     - SIGNOFF PASS, 28 passed, and all nine project steps passed (sixth
+       sign-off run record)
+     - not run
+     - new layout: frames waiting for the tracker bounded at 15 per stream
+       with ``FRAME_DROPS``, the clock pin at the southwest corner, the
+       trunk rule on every clock net above the leaf buffers, spare islands
+       in the route stage and a hold finish; insertion 379.6 ps, skew
+       50.2 ps, setup +10.5 ps, hold at FF +11.0 ps

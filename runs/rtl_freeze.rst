@@ -1,10 +1,39 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit a0689e2 for release 1.1: the files of ``rtl/``
-and ``models/`` as that commit holds them. Release 1.0 was frozen at commit
-d36ca2e. A change after a freeze needs a reason from a report, a review or a
+The RTL is frozen at commit da09ef8 for release 1.3: the files of ``rtl/``
+and ``models/`` as that commit holds them. Releases 1.1 and 1.2 were frozen
+at commit a0689e2, and release 1.0 at commit d36ca2e. A change after a freeze needs a reason from a report, a review or a
 failing test, named in its commit message.
+
+Release 1.3
+-----------
+
+Commit da09ef8 holds one change, which changes the function, so release
+1.3 is a new layout rather than an engineering change on release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason, from a failing test
+     - Run
+   * - The pixel input counts, per stream, the frames from the ``pix_sof``
+       that starts them until the tracker takes their frame end, and
+       refuses a frame at a count of 15. Refusals are counted in the new
+       register ``FRAME_DROPS``.
+     - ``%Error: tld_labeller.sv:1676: Assertion failed ... labeller: frame
+       order overflow``, and with assertions not stopping the run, records
+       of a tele frame 61 that never came and none of main frames 58 to 60
+     - the bench's held-frames case in the ``ready`` run, sign-off bench
+       check on commit cf2f21e (held-frames run record)
+
+What the RTL of release 1.3 was checked against before the sign-off run:
+the unit testbenches (``make unit-tests``) and the tracker's planted
+faults, the sign-off bench check (16 of 16 items, bench of commit 06a016d),
+the twelve bench runs in the four-state simulator (bench of commit
+e9a45ad), and ``make equiv`` of the first finished netlist of the new RTL
+(EQUIVALENT). The sign-off figures are in the sixth sign-off run record.
 
 Release 1.1
 -----------

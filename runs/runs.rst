@@ -179,3 +179,62 @@ empty where the stage was not reached.
      - 0
      - router 0
      - 21,802
+   * - corner clock pin, every clock net above the leaf buffers on M6 and
+       M7, spares in the route stage, route hold margin 16 ps, old RTL
+       (fourth clock tree record, first trial)
+     - 4
+     - detailed route
+     - -7
+     - -0.010
+     - +4
+     - 0
+     - router 0
+     -
+   * - as above, root repeaters 150 um apart (second trial)
+     - 4
+     - detailed route
+     - -168
+     - -18.254
+     - +10
+     - 0
+     - router 0
+     -
+   * - second trial with the route hold margin back at 10 ps and the hold
+       finish
+     - 4
+     - hold finish
+     - +24
+     -
+     - +11
+     - 0
+     - router 0
+     -
+   * - first layout of the frame-bound RTL, sign-off slack, electrical and
+       routing checks
+     - 4
+     - hold finish, sign-off slack and electrical checks
+     - +10.5
+     - 0
+     - +9.5
+     - 0
+     - router 0
+     -
+   * - the same with the port inputs padded first in the finish, commit
+       28caf98
+     - 4
+     - hold finish, sign-off slack and routing checks
+     - +10.5
+     - 0
+     - +11.0
+     - 0
+     - 0
+     -
+   * - make signoff from a clean checkout, commit 06a016d (release 1.3)
+     - 4
+     - GDS, whole sign-off run
+     - +10.5
+     - 0
+     - +11.0
+     - 0
+     - 0 on 198 windows
+     - 21,864
