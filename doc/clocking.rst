@@ -159,34 +159,35 @@ The budget at SS keeps 20 ps of the 380 ps target in hand.
 
    * - Stage
      - Budget at SS
-     - Measured, routed (release 1.1)
+     - Measured, routed (release 1.3)
    * - clock pin to tap outputs, trunk only
      - at most 270 ps
-     - 222.4 to 258.4 ps at the tap inputs, 246.5 to 299.8 ps at the tap
-       outputs, the latest where a weaker tap buffer slows a tap
-   * - padding at a tap's output
-     - whatever brings the tap to the latest tap's mean
-     - 29.2 ps above the latest sink
+     - 221.9 to 257.8 ps at the tap inputs, 245.5 to 311.8 ps at the tap
+       outputs, the latest where delay stages pad a tap
    * - tap output to the registers, two cells and their wires
      - at most 90 ps
-     - 72.3 ps below the padding at the latest sink
-   * - insertion, total
+     - 83.0 ps at the latest sink, a register behind a clock gate
+   * - insertion, total, from the pin at the southwest corner
      - at most 360 ps
-     - 367.5 ps, within the 380 ps target but not the budget's 20 ps in
-       hand
+     - 379.6 ps, within the 380 ps target by 0.4 ps, not within the
+       budget
    * - skew over every core register and macro clock pin
      - at most 60 ps
-     - 47.6 ps
+     - 50.2 ps
    * - trunk delay per 100 um, buffered M6 and M7
      - at most 42 ps (290 ps over 685 um)
      - 34.8 ps for SLVT BUFx12f at a 150 um span
 
 The measured figures come from ``make clock-skew`` in the whole sign-off
-run of ``make signoff`` from a clean checkout of commit b57a262, with the
-parasitics that the sign-off command extracted from the routed database.
-The latest sink is a register behind a copied fold gate, whose tap was
-padded by one stage. The earliest is a labeller table macro's clock pin,
-one cell below a tap that the balancing weakened, as banks are on purpose.
+run of ``make signoff`` from a clean checkout of commit 06a016d, with the
+parasitics that the sign-off command extracted from the routed database
+(run record: sixth sign-off run). The latest sink is a register behind a
+labeller members gate of chain 3, 57.7 ps below its tap for the gate and
+24.8 ps for its leaf buffer. The earliest is a labeller table macro's clock
+pin, one cell below a tap that the balancing weakened, as banks are on
+purpose. The clock pin at the corner cost about 12 ps against a pin at the
+channel mouth, and the root's 150 um spacing won back about 10 ps (run
+record: fourth clock tree).
 
 The project's own script, ``make clock-skew``, measures insertion and skew,
 since the sign-off command does not. For the latest and the earliest sink it

@@ -444,6 +444,24 @@ runs are named by their ``+test`` argument.
        same nets from the clock pins.
      - ``make rule-report`` and its planted fault
 
+Status at release 1.3
+---------------------
+
+In the whole sign-off run of ``make signoff`` from a clean checkout of
+commit 06a016d (run record: sixth sign-off run), which carries the layout
+of release 1.3, the command gave SIGNOFF PASS and every project check
+passed: the bench check 16 of 16 items, the held-frames case of row v in
+the ``ready`` run included, ``make four-state`` (row 8), ``make
+rule-report`` over the 1,394 clock nets above the leaf buffers (rows b, i,
+k, x: 0 on every count), the slack check (rows 9, 12, 13, r: 48 of 48, hold
++11.0 ps at FF), ``make clock-skew`` from the pin at the corner (rows 10,
+h, j, n, w: insertion 379.6 ps, skew 50.2 ps, bank hold at FF met), ``make
+check-spares`` (row q) and the rtl check in full (row o). Rows r and q,
+which the ECO of release 1.2 met, are now met by the flow's hold finish
+and its spare islands. The four-state simulator's bench runs are those of
+``make bench-sim`` on the bench of commit e9a45ad, not a run of the
+release.
+
 Status at release 1.1
 ---------------------
 

@@ -101,7 +101,7 @@ conservative against the fixed figures alone.
      -
      - 57.0
 
-The 57 mW draw 81 mA at 0.7 V. In the sign-off run of release 1.1 the
+The 57 mW draw 81 mA at 0.7 V. In the sign-off run of release 1.3 the
 macros' total was 185.8 mW, the fixed 57 mW and 128.8 mW from their views
 under the workload. The strip banks draw the most per area and stand at the
 west end of both rows, but the drop peaks at the candidate queue banks,

@@ -9,16 +9,15 @@ counts what breaks them. Every count must be zero, and each is seen to fail
 on the planted database of ``make rule-report-fault``.
 
 The figures are those of ``make rule-report`` in the whole sign-off run of
-``make signoff`` from a clean checkout of commit 67ee50b, which carries the
-routed database of release 1.2, the first ECO on release 1.1 (run record:
-fifth sign-off run).
+``make signoff`` from a clean checkout of commit 06a016d, which carries the
+routed database of release 1.3 (run record: sixth sign-off run).
 
 .. list-table::
    :header-rows: 1
 
    * - Count
      - Rule it checks
-     - Routed database of release 1.2
+     - Routed database of release 1.3
    * - shapes on reserved M6 and M7 tracks
      - every fifth M6 and M7 track, counted from the die origin, stays empty
        for the chip's routing over the block
@@ -38,10 +37,12 @@ fifth sign-off run).
        site of padding on each side
      - 0
 
-The report walked 141,958 routed nets with 2,808 trunk shapes, 456,474
-supply shapes and 63,567 listed cells in 913 rows. The ECO's 174 AO22x1
-spares are among the listed cells, with their padding kept when they were
-legalized:
+The report walked 142,586 routed nets with 88,394 shapes of the 1,394
+clock nets above the leaf buffers, 458,303 supply shapes and 63,541 listed
+cells in 913 rows. It finds those clock nets from the two clock pins down,
+as every clock net that drives a buffer, an inverter or a clock gate, the
+same nets that the flow routes on M6 and M7. The 171 AO22x1 spares are
+among the listed cells. The report read:
 
 ::
 
@@ -50,10 +51,9 @@ legalized:
    trunk shapes off M6 and M7 beyond pin via stacks: 0
    sides of listed cells without a free site: 0
 
-The trunk is held to M6 and M7 in detailed routing by the router's own
-layer setting for nets, since its clock layer range binds only global
-routing (runs/, trunk pin access and reserved-track spacing). The SLVT share,
-which ``make slvt-share`` counts over 139,296 logic cells without fill, tap
-and decap cells, is 3.2% (4,462 cells: the trunk, the tap padding, and the
-branch and leaf buffers and clock gates below the taps, all from release
-1.1, since the ECO's cells are LVT) against the specification's 35%.
+Those clock nets are held to M6 and M7 in detailed routing by the router's
+own layer setting for nets, since its clock layer range binds only global
+routing. The SLVT share, which ``make slvt-share`` counts over 139,923
+logic cells without fill, tap and decap cells, is 3.2% (4,499 cells: the
+trunk, the tap padding, and the branch and leaf buffers and clock gates
+below the taps) against the specification's 35%.

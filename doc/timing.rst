@@ -1,19 +1,18 @@
 Timing summary
 ==============
 
-The routed database of release 1.2, the first ECO (spares and hold margin)
-on the routed database of release 1.1, meets setup and hold in both modes at
-every corner, and hold by at least 10 ps, the ECO's goal. The figures below come
-from the sign-off command's timing checks on that database, each mode and
-corner timed alone, with parasitics that the command extracts itself, 5%
-on-chip variation on the cells and 10% on the macros, 20 ps of setup and
-8 ps of hold uncertainty. They are the figures of the whole sign-off run of
-``make signoff`` from a clean checkout of commit 67ee50b (run record: fifth
-sign-off run).
+The routed database of release 1.3 meets setup and hold in both modes at
+every corner, and hold by at least 10 ps, the margin kept for flat chip
+timing. The figures below come from the sign-off command's timing checks on
+that database, each mode and corner timed alone, with parasitics that the
+command extracts itself, 5% on-chip variation on the cells and 10% on the
+macros, 20 ps of setup and 8 ps of hold uncertainty. They are the figures
+of the whole sign-off run of ``make signoff`` from a clean checkout of
+commit 06a016d (run record: sixth sign-off run).
 
-Release 1.1 had +20.0 ps of setup at SS and +5.4 ps of hold at FF (run
-record: fourth sign-off run), and release 1.0 +21.8 ps and +5.0 ps (run
-record: third sign-off run).
+Release 1.2 had +20.0 ps of setup at SS and +12.1 ps of hold at FF (run
+record: fifth sign-off run), release 1.1 +20.0 ps and +5.4 ps, and release
+1.0 +21.8 ps and +5.0 ps.
 
 Worst slack
 -----------
@@ -27,28 +26,28 @@ Worst slack
      - Hold (ps)
    * - func
      - SS
-     - +20.0
-     - +31.7
+     - +10.5
+     - +32.1
    * - func
      - TT
-     - +113.1
-     - +19.8
+     - +125.2
+     - +20.1
    * - func
      - FF
-     - +154.7
-     - +12.1
+     - +167.6
+     - +11.0
    * - shift
      - SS
-     - +376.6
-     - +31.7
+     - +423.7
+     - +32.1
    * - shift
      - TT
-     - +482.9
-     - +19.8
+     - +517.5
+     - +20.1
    * - shift
      - FF
-     - +538.5
-     - +12.1
+     - +567.9
+     - +11.0
 
 The slack check passed 48 of 48 items. Paths that touch a macro rest on
 its typical-only view, so their figures are estimates.
@@ -62,43 +61,42 @@ Ten worst setup paths, func at SS
    * - Slack (ps)
      - Start
      - End
-   * - +20.0
-     - ``g_chain[0].u_chain.u_labeller.back_addr[0][6]``
-     - ``g_chain[0].u_chain.u_labeller.u_write.g_slice[5].bits[10]``
-   * - +20.5
-     - ``u_verifier.u_cells.cell_sum[180]``
-     - ``u_verifier.u_cells.cell_sum[192]``
-   * - +20.8
-     - ``g_chain[3].u_chain.u_labeller.update_pipe[2][54]``
+   * - +10.5
+     - ``g_chain[3].u_chain.u_labeller.u_write.g_slice[6].bits[1]``
+     - ``g_chain[3].u_chain.u_labeller.u_write.g_slice[7].bits[9]``
+   * - +10.7
+     - ``g_chain[3].u_chain.u_labeller.u_write.g_slice[6].bits[1]``
+     - ``g_chain[3].u_chain.u_labeller.u_write.g_slice[7].bits[1]``
+   * - +11.3
+     - ``u_normalizer.dividend[1][0]``
+     - ``u_normalizer.u_divider.stage_remainder[0][1][0]``
+   * - +13.2
+     - ``g_chain[3].u_chain.u_labeller.u_write.g_slice[6].bits[1]``
+     - ``g_chain[3].u_chain.u_labeller.u_write.g_slice[7].bits[0]``
+   * - +14.8
+     - ``g_chain[3].u_chain.u_labeller.u_write.g_slice[6].bits[1]``
+     - ``g_chain[3].u_chain.u_labeller.u_write.g_slice[7].bits[8]``
+   * - +17.7
+     - ``g_chain[3].u_chain.u_labeller.u_write.g_slice[6].bits[1]``
+     - ``g_chain[3].u_chain.u_labeller.u_write.g_slice[7].bits[3]``
+   * - +19.0
+     - ``g_chain[3].u_chain.u_labeller.u_write.g_slice[6].bits[1]``
+     - ``g_chain[3].u_chain.u_labeller.u_write.g_slice[7].bits[10]``
+   * - +19.0
+     - ``g_chain[3].u_chain.u_labeller.u_write.g_slice[6].bits[1]``
      - ``g_chain[3].u_chain.u_labeller.u_write.g_slice[7].bits[4]``
-   * - +20.9
-     - ``g_chain[2].u_chain.u_labeller.back_addr[1][1]``
-     - ``g_chain[2].u_chain.u_labeller.u_write.g_slice[7].bits[11]``
-   * - +22.3
-     - ``g_chain[0].u_chain.u_labeller.back_addr[0][6]``
-     - ``g_chain[0].u_chain.u_labeller.u_write.g_slice[5].bits[9]``
-   * - +23.2
-     - ``g_chain[2].u_chain.u_labeller.back_addr[1][1]``
-     - ``g_chain[2].u_chain.u_labeller.u_write.g_slice[7].bits[9]``
-   * - +24.1
-     - ``g_chain[0].u_chain.u_labeller.back_addr[0][6]``
-     - ``g_chain[0].u_chain.u_labeller.u_write.g_slice[4].bits[11]``
-   * - +24.4
-     - ``g_chain[1].u_chain.u_labeller.back_addr[1][0]``
-     - ``g_chain[1].u_chain.u_labeller.u_write.g_slice[5].bits[3]``
-   * - +24.5
-     - ``g_chain[2].u_chain.u_labeller.line_open``
-     - ``g_chain[2].u_chain.u_labeller.free_next[2]``
-   * - +24.5
-     - ``g_chain[3].u_chain.u_labeller.update_pipe[2][54]``
-     - ``g_chain[3].u_chain.u_labeller.u_write.g_slice[7].bits[5]``
+   * - +22.0
+     - ``g_chain[3].u_chain.u_labeller.u_write.g_slice[6].bits[1]``
+     - ``g_chain[3].u_chain.u_labeller.u_write.g_slice[7].bits[2]``
+   * - +22.1
+     - ``u_pix_in.pixel_out[21]``
+     - ``u_normalizer.red_product[15]``
 
-The labeller's feature update now sets the clock, in every chain. Its paths
-run from the address compare of the write-back forwarding, or from the last
-update stage, through the box compares and sums of the record into the
-feature write register. The verifier's cell sums and the labeller's
-free-label search are the only other units among the ten. The ECO's hold
-buffers left these paths as they were, within 0.2 ps.
+The labeller's feature write register of chain 3 sets the clock: eight of
+the ten worst paths run from bit 1 of its slice 6 into slice 7. The
+normalizer's divider and its red product are the only other units among
+the ten. The setup margin is half that of release 1.2 (+20.0 ps), because
+the new layout placed and repaired these paths afresh.
 
 Ports
 -----
@@ -117,48 +115,47 @@ the command's own timing facts of each corner.
      - Setup at FF (ps)
      - Hold at FF (ps)
    * - ``pix_`` inputs
-     - +159.7 (``pix_data[27]``)
-     - +48.7 (``pix_data[5]``)
-     - +260.5 (``pix_data[27]``)
-     - +17.1 (``pix_eof``)
+     - +157.9 (``pix_data[24]``)
+     - +55.8 (``pix_sof``)
+     - +256.4 (``pix_data[23]``)
+     - +14.6 (``pix_sof``)
    * - ``lamp_ready``
-     - +37.7
-     - +94.3
-     - +154.7
-     - +40.0
+     - +44.1
+     - +70.9
+     - +167.6
+     - +21.9
    * - ``lamp_`` outputs
-     - +121.5 (``lamp_data[22]``)
-     - +85.1 (``lamp_data[103]``)
-     - +223.8 (``lamp_data[22]``)
-     - +44.6 (``lamp_data[103]``)
+     - +101.1 (``lamp_data[43]``)
+     - +96.0 (``lamp_data[103]``)
+     - +207.6 (``lamp_data[43]``)
+     - +53.2 (``lamp_data[103]``)
    * - ``reg_`` inputs
-     - +1,954.6 (``reg_wdata[30]``)
-     - +31.7 (``reg_wdata[22]``)
-     - +2,063.5 (``reg_wdata[30]``)
-     - +15.2 (``reg_wdata[1]``)
+     - +1,885.2 (``reg_we``)
+     - +32.1 (``reg_wdata[22]``)
+     - +2,025.6 (``reg_we``)
+     - +15.3 (``reg_wdata[17]``)
    * - ``reg_`` outputs
-     - +1,823.8 (``reg_rdata[19]``)
-     - +166.0 (``reg_rdata[4]``)
-     - +2,006.7 (``reg_rdata[19]``)
-     - +77.9 (``reg_ack``)
+     - +1,800.0 (``reg_ack``)
+     - +187.3 (``reg_rdata[4]``)
+     - +1,993.0 (``reg_ack``)
+     - +90.1 (``reg_rdata[5]``)
 
-The ECO delayed the first register of every data input to at least 16 ps of
-hold at its own extraction, which sign-off reads as +15.2 ps at worst.
-``pix_valid``, +13.2 ps in release 1.1, is now +21.9 ps.
+The hold finish delays the first register of every data input to at least
+16 ps of hold at its own extraction, which sign-off reads as +14.6 ps at
+worst (``pix_sof``); ``pix_valid`` has +20.5 ps.
 
 Clock
 -----
 
-``make clock-skew`` on the routed database of release 1.1 (commit b57a262),
-with the sign-off command's SS parasitics, read the lines below. The ECO
-added no clock cell and moved none, and the run of release 1.2 was stopped
-before this check, so it was not read again:
+``make clock-skew`` in the same run, with the sign-off command's SS
+parasitics, read:
 
 ::
 
-   pass: clk insertion 367.5 ps at g_chain[3].u_chain.u_labeller.u_fold.g_slice[6].bits[0]$_DFF_P_/CLK, limit 380 ps
-   pass: clk skew 47.6 ps, earliest 319.9 ps at g_chain[0].u_chain.u_labeller.g_table[0].u_table.u_macro/clk, limit 60 ps
-   pass: 249 port registers, 0 off their clock's mean by over 30 ps, worst -17.4 ps at u_lamp_out.lamp_data[122]$_DFFE_PP_ (lamp_data[122])
+   pass: clk insertion 379.6 ps at g_chain[3].u_chain.u_labeller.u_members.g_slice[1].bits[0]$_DFF_P_/CLK, limit 380 ps
+   pass: clk skew 50.2 ps, earliest 329.4 ps at g_chain[2].u_chain.u_labeller.g_table[1].u_table.u_macro/clk, limit 60 ps
+   pass: 249 port registers, 0 off their clock's mean by over 30 ps, worst +12.4 ps at u_lamp_out.lamp_data[13]$_DFFE_PP_ (lamp_data[13])
    pass: 30 banks, 0 with negative hold at FF
 
-Insertion and skew are met (clocking description, Budget).
+Insertion counts from the clock pin at the southwest corner, and meets its
+limit by 0.4 ps (clocking description, Budget).
