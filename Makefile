@@ -266,8 +266,8 @@ views-fault: $(VIEWS_WORK)/views.done
 	$(VIEWS_ENV) VIEWS_DIR=$(VIEWS_FAULT) VIEWS_CHECK=func scripts/expect_failure.sh $(VIEWS_WORK)/views_fault.log \
 	  $(VIEWS_FAULT).expect -- $(PNR) -threads $(THREADS) scripts/check_views.tcl
 
-# Port, supply, reserved-track, clock and scan tables of the integration notes, from the
-# routed DEF and the views
+# Die size and the port, supply, reserved-track, clock and scan tables of the integration notes,
+# from the routed DEF and the views
 port-table: $(VIEWS_WORK)/views.done
 	$(VIEWS_ENV) PORT_TABLE_DOC=doc/integration.rst $(PNR) -threads $(THREADS) -log $(VIEWS_WORK)/port_table.log \
 	  scripts/port_table.tcl

@@ -159,21 +159,24 @@ lanes+=($!)
   step routing clock-tree -- make route THREADS=$flow_threads
   step finish routing -- make finish THREADS=$flow_threads
 
+  # The checks below run side by side on the finished database, so each gets make's -o on it,
+  # and none of them rewrites the input stamps that the others read.
+
   # spare islands, and the check on a copy with one island gone and one spare connected
   {
-    step spares finish -- make check-spares THREADS=$routing_cores
-    step spares-fault spares -- make check-spares-fault THREADS=$routing_cores
+    step spares finish -- make check-spares -o $release/final.odb THREADS=$routing_cores
+    step spares-fault spares -- make check-spares-fault -o $release/final.odb THREADS=$routing_cores
   } &
 
   # scan shift through every chain of the routed netlist, and a broken chain
   # The two share the scan build folder, so they run one after the other.
   {
-    step scan-shift finish -- make scan-shift
-    step scan-shift-fault scan-shift -- fails "SCAN FAIL: 1 of 16 chains" make scan-shift-fault
+    step scan-shift finish -- make scan-shift -o $release/final.odb
+    step scan-shift-fault scan-shift -- fails "SCAN FAIL: 1 of 16 chains" make scan-shift-fault -o $release/final.odb
   } &
 
   # the last netlist against the RTL
-  step equivalence finish -- make equiv EQUIV_NETLIST=$release/final.v &
+  step equivalence finish -- make equiv EQUIV_NETLIST=$release/final.v -o $release/final.odb &
 
   # router violations, unrouted nets and slack on the routed design
   step routed finish -- routed_checks
