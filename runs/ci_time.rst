@@ -317,6 +317,22 @@ each, scan shift 12 s, and equivalence of the ECO's netlist 53 s
 (runs/eco_1.rst). The ECO lies on the path to the routed checks, so the
 whole run is expected to take about three minutes longer than before.
 
+Release 1.3
+-----------
+
+CI now runs the hold finish after routing in place of the ECO, and the
+routing and slack checks with the main configuration on the finished
+database. A clean clone of commit 06a016d ran ``.ci/run`` with an empty
+home and failed: the spare check, the scan shift and the equivalence proof
+started together after the finish, and their makes rewrote the synthesis
+and kit input stamps at once (``rm: cannot remove
+'build/synth/inputs.sum.new'``, ``cp: target 'build/flow/kit/slow/': No
+such file or directory``), so scan-shift, spares and their faults failed.
+With make's ``-o`` on the finished database for those steps (commit
+5166356), a clean clone of 5166356 passed 18 of 18 steps in 954 s, the
+function step the longest at 951 s and the routed step 727 s. No other run
+was active.
+
 What failed or went unchecked
 -----------------------------
 
